@@ -1,0 +1,10 @@
+# Layer parasitics
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Give M8 and M9 the extraction rules' resistance: the platform leaves them at zero, which stops the power analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Estimate clock wires on M5, not at the platform's 51 ohm/um
+set_wire_rc -clock -layer M5
