@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/conn_sched/base/1_synth.v"
+synth = "build/flow/results/asap7/conn_sched/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/conn_sched/base/6_final.odb"
 gds = "build/flow/results/asap7/conn_sched/base/6_final.gds"
 
@@ -14,6 +14,47 @@ lef = ["build/platform/asap7/lef/asap7_tech_1x_201209.lef",
        "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
        "build/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
        "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+# corners on the restricted cell list
+[[corner]]
+name = "SS"
+lib = ["build/platform/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*"]
+
+[[corner]]
+name = "TT"
+lib = ["build/platform/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*"]
+
+[[corner]]
+name = "FF"
+lib = ["build/platform/asap7/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2*.lib*"]
+
+# ports the specification leaves to the project
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.485]
+output_ns = [0.0, 0.485]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan shift at 100 MHz, tester budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.485]
+output_ns = [0.0, 0.485]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
 
 # modes
 [[mode]]
