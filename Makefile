@@ -2,28 +2,52 @@
 
 SHELL := /bin/bash
 CONFIG := signoff/conn_sched.toml
-THREADS ?= 8
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: all lint bench mutants model ci signoff clean
+include flow/flow.mk
 
-all: bench
+.PHONY: all lint docs function mutants coverage early model ci clean
 
-# RTL lint
+all: function
+
+# RTL lint, with the kit's clock gate model
 lint:
-	@echo "== lint: verilator on the RTL and macro models"
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-		--top-module conn_sched $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))') tb/macros/*.v
+	@echo "== lint: verilator on the RTL"
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+		--top-module conn_sched scripts/lint.vlt $(RTL_FILES) tb/macros/*.v $(KIT_CELLS)
 
-# function
-bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+# Documents render without warnings
+docs:
+	@echo "== docs: reStructuredText"
+	for doc in doc/*.rst; do python3 -m docutils --halt=warning $$doc /dev/null || exit 1; done
+
+# Function: testbench on the RTL
+function:
+	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
 
-# protocol models, outside CI
+coverage:
+	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+# Protocol models, outside CI
 model:
 	$(MAKE) -C model
 
+# Continuous integration
+ci: lint docs function check_cells check_floorplan early
+	@echo "== ci: done"
+
 clean:
 	rm -rf build/*
+
+# Checks wait for their stage
+check_cells: synth
+check_floorplan: place

@@ -8,3 +8,6 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,sizeup,
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
+
+# Connect the supplies of the buffers that repair added
+global_connect

@@ -315,6 +315,59 @@ if {$chained != $scan_flops} {
   fail "[expr {$scan_flops - $chained}] scan flops are in no chain"
 }
 
+# Macro legality
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {![$macro isFixed]} {
+    fail "macro [$macro getName] is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro [$macro getName] lies outside the core"
+  }
+  if {$grid > 0 && ([$box xMin] % $grid != 0 || [$box yMin] % $grid != 0)} {
+    fail "macro [$macro getName] is off the manufacturing grid"
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set a [[lindex $macros $i] getBBox]
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      fail "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+    }
+  }
+}
+puts "check_floorplan: [llength $macros] macros fixed, inside the core, on grid, apart"
+
+# Supply connections
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+      if {$unconnected <= 5} {
+        fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+}
+puts "check_floorplan: $unconnected unconnected supply pins"
+foreach net_name {VDD VSS} {
+  if {[$block findNet $net_name] eq "NULL"} {
+    fail "supply net $net_name is missing"
+  } elseif {[catch {check_power_grid -net $net_name} message]} {
+    fail "supply net $net_name: $message"
+  }
+}
+
 if {$failures > 0} {
   puts "check_floorplan: FAIL ($failures)"
   exit 1
