@@ -65,7 +65,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 60,
     "plusargs": [
       "+test=workload",
       "+test=core_reset",

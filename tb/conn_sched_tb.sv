@@ -1,0 +1,1760 @@
+// Connection scheduler testbench
+
+`timescale 1ns/1ps
+
+module conn_sched_tb;
+
+  import conn_sched_ref_pkg::*;
+  import link_model_pkg::*;
+
+  localparam real LINK_PERIOD = 6.666;
+  localparam real REG_PERIOD = 20.0;
+  localparam real RESET_MIN = 200.0;
+  localparam int INIT_MIN = 4000;
+  localparam int CSR_TIMEOUT = 1000;
+
+  // Clocks
+  real core_period = 1.212;
+  logic core_clk = 1'b0;
+  logic link_clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #0.311;
+    forever begin
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #1.777;
+    forever begin
+      link_clk = 1'b1;
+      #(LINK_PERIOD / 2.0);
+      link_clk = 1'b0;
+      #(LINK_PERIOD / 2.0);
+    end
+  end
+
+  // Run the register clock fast only while many targets are set up
+  real reg_period = REG_PERIOD;
+
+  initial begin
+    #4.322;
+    forever begin
+      reg_clk = 1'b1;
+      #(reg_period / 2.0);
+      reg_clk = 1'b0;
+      #(reg_period / 2.0);
+    end
+  end
+
+  // Design ports
+  logic core_rst_n = 1'b0;
+  logic link_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic desc_in_valid = 1'b0;
+  logic desc_in_ready;
+  logic [83:0] desc_in_data = '0;
+  logic disp_valid;
+  logic disp_ready = 1'b0;
+  logic [83:0] disp_data;
+  logic link_cmd_valid;
+  logic [127:0] link_cmd_data;
+  logic [127:0] link_evt = '0;
+  logic csr_req = 1'b0;
+  logic csr_write = 1'b0;
+  logic [15:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+  logic csr_ack;
+  logic [31:0] csr_rdata;
+  logic scan_en = 1'b0;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+
+  conn_sched dut (
+    .core_clk(core_clk),
+    .link_clk(link_clk),
+    .reg_clk(reg_clk),
+    .core_rst_n(core_rst_n),
+    .link_rst_n(link_rst_n),
+    .reg_rst_n(reg_rst_n),
+    .desc_in_valid(desc_in_valid),
+    .desc_in_ready(desc_in_ready),
+    .desc_in_data(desc_in_data),
+    .disp_valid(disp_valid),
+    .disp_ready(disp_ready),
+    .disp_data(disp_data),
+    .link_cmd_valid(link_cmd_valid),
+    .link_cmd_data(link_cmd_data),
+    .link_evt(link_evt),
+    .csr_req(csr_req),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_ack(csr_ack),
+    .csr_rdata(csr_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Models
+  conn_sched_model model = new();
+  link_layer link = new();
+
+  // Reset bookkeeping
+  longint core_cycle = 0;
+  longint link_cycle = 0;
+  longint reg_cycle = 0;
+  longint core_assert_cycle = 0;
+  longint core_release_cycle = 0;
+  longint core_release_link_cycle = 0;
+  realtime core_assert_time = 0.0;
+  bit core_init_done = 1'b0;
+  longint init_done_cycle = 0;
+  longint link_assert_cycle = 0;
+  longint link_assert_link_cycle = -10;
+  longint link_release_cycle = 0;
+  longint reg_assert_cycle = 0;
+  longint reg_release_cycle = 0;
+
+  // Stimulus controls
+  string test_name = "workload";
+  int seed = 1;
+  logic [83:0] source[$];
+  int serial = 0;
+  int offer_percent = 100;
+  int disp_ready_percent = 100;
+  bit [3:0] target_mask[TARGETS];
+  bit target_used[TARGETS];
+  bit [7:0] first_event = 8'h00;
+  bit [15:0] first_event_phys = '0;
+  bit [7:0] core_first_event = 8'h00;
+
+  // Measurement
+  bit measure_enq = 1'b0;
+  longint enq_offered = 0;
+  longint enq_taken = 0;
+  bit record_opens = 1'b0;
+  longint open_times[4][$];
+  int open_targets[4][$];
+  int watch_target = -1;
+  longint watch_times[$];
+  bit measure_a2d = 1'b0;
+  longint a2d_start[PHYS];
+  int a2d_max = -1;
+  int a2d_count = 0;
+  int csr_out_low = 0;
+  int csr_out_high = 0;
+  bit csr_busy = 1'b0;
+  int csr_lost = 0;
+  longint frames_seen = 0;
+  longint ready_low_cycles = 0;
+  bit last_ack = 1'b0;
+  int trace_phy = -1;
+  longint last_enq_cycle = 0;
+  int enq_stalls = 0;
+  bit garbage_events = 1'b0;
+  longint garbage_start = 0;
+
+  function automatic void error(string message);
+    model.fail(message);
+  endfunction
+
+  // Descriptor helpers
+  function automatic void add_frame(int t, bit close_after = 1'b0, bit hold = 1'b0);
+    bit [2:0] protocol;
+    protocol = 3'($urandom_range(2, 0));
+    serial++;
+    source.push_back(make_desc(t, target_mask[t], protocol, close_after, hold, serial, 10'($urandom)));
+    target_used[t] = 1'b1;
+  endfunction
+
+  function automatic void add_frames(int t, int count, bit close_after = 1'b0, bit hold = 1'b0);
+    for (int i = 0; i < count; i++)
+      add_frame(t, close_after, hold);
+  endfunction
+
+  // Core clock monitor and drivers
+  always @(posedge core_clk) begin
+    int t;
+    int p;
+    core_cycle++;
+
+    // Check that nothing moves while the core is in reset
+    if (!core_rst_n && core_cycle > core_assert_cycle + 3) begin
+      if (desc_in_ready)
+        error("desc_in_ready high while the core is in reset");
+      if (disp_valid)
+        error("disp_valid high while the core is in reset");
+      if (link_cmd_valid)
+        error("link_cmd_valid high while the core is in reset");
+    end
+    if (core_rst_n && !core_init_done) begin
+      if (disp_valid)
+        error("disp_valid high during initialization");
+      if (link_cmd_valid && core_cycle < core_release_cycle + INIT_MIN)
+        error("command during initialization");
+      if (desc_in_ready) begin
+        if (core_cycle < core_release_cycle + INIT_MIN)
+          error($sformatf("desc_in_ready high %0d cycles after the core reset, before initialization can end",
+                          core_cycle - core_release_cycle));
+        core_init_done = 1'b1;
+        init_done_cycle = core_cycle;
+        $display("[%0d] initialization done after %0d core cycles", core_cycle, core_cycle - core_release_cycle);
+      end
+    end
+    if (core_rst_n && core_init_done) begin
+      if ($isunknown({desc_in_ready, disp_valid, link_cmd_valid}))
+        error("unknown value on a valid or ready output");
+      if (disp_valid && $isunknown(disp_data))
+        error("unknown value on disp_data");
+      if (link_cmd_valid && $isunknown(link_cmd_data))
+        error("unknown value on link_cmd_data");
+    end
+
+    // Count the input rate
+    if (measure_enq && desc_in_valid && core_rst_n && core_init_done && model.outstanding < POOL_DEPTH - 64) begin
+      enq_offered++;
+      if (desc_in_ready) begin
+        enq_taken++;
+        if (core_cycle - last_enq_cycle > 2 && last_enq_cycle > 0)
+          enq_stalls++;
+        last_enq_cycle = core_cycle;
+      end
+    end
+    if (core_rst_n && core_init_done && !desc_in_ready && model.outstanding >= POOL_DEPTH - 8)
+      ready_low_cycles++;
+
+    // Descriptor input
+    if (desc_in_valid && desc_in_ready) begin
+      if (!core_rst_n) begin
+        if (core_cycle > core_assert_cycle + 3)
+          error("descriptor accepted during core reset");
+      end else begin
+        model.accept(desc_in_data, core_cycle);
+      end
+    end
+
+    // Dispatch bus
+    if (disp_valid && disp_ready && core_rst_n) begin
+      t = disp_data[74:64];
+      p = disp_data[78:75];
+      frames_seen++;
+      if (t == watch_target)
+        watch_times.push_back(core_cycle);
+      if (a2d_start[p] > 0 && disp_data[83:79] == 5'b0) begin
+        if (measure_a2d) begin
+          a2d_count++;
+          if (int'(core_cycle - a2d_start[p]) > a2d_max)
+            a2d_max = int'(core_cycle - a2d_start[p]);
+          $display("[%0d] accept to dispatch on phy %0d: %0d core cycles", core_cycle, p, core_cycle - a2d_start[p]);
+        end
+        a2d_start[p] = 0;
+      end
+      if (p == trace_phy)
+        $display("[%0d] trace: phy %0d frame %h of target %0d status %h", core_cycle, p, disp_data[63:0], t,
+                 disp_data[83:79]);
+      model.dispatch(disp_data, core_cycle);
+    end
+
+    // Command bus
+    if (link_cmd_valid && core_rst_n) begin
+      if ($onehot(link_cmd_data[125:110]) && $clog2(link_cmd_data[125:110]) == trace_phy)
+        $display("[%0d] trace: command %b target %0d on phy %0d", core_cycle, link_cmd_data[109:108],
+                 link_cmd_data[107:97], trace_phy);
+      model.command(link_cmd_data, core_cycle);
+      if (link_rst_n)
+        link.command(link_cmd_data);
+      if (link_cmd_data[109:108] == CMD_OPEN && record_opens) begin
+        open_times[link_cmd_data[127:126]].push_back(core_cycle);
+        open_targets[link_cmd_data[127:126]].push_back(int'(link_cmd_data[107:97]));
+      end
+      if ($onehot(link_cmd_data[125:110]))
+        a2d_start[$clog2(link_cmd_data[125:110])] = 0;
+    end
+
+    // Register access window
+    if (model.outstanding < csr_out_low)
+      csr_out_low = model.outstanding;
+    if (model.outstanding > csr_out_high)
+      csr_out_high = model.outstanding;
+
+    model.tick(core_cycle);
+
+    // Drive the next descriptor
+    if (desc_in_valid && desc_in_ready)
+      void'(source.pop_front());
+    if (!(desc_in_valid && !desc_in_ready)) begin
+      if (source.size() > 0 && $urandom_range(99, 0) < offer_percent) begin
+        desc_in_valid <= 1'b1;
+        desc_in_data <= source[0];
+      end else begin
+        desc_in_valid <= 1'b0;
+        desc_in_data <= {20'($urandom), $urandom, $urandom};
+      end
+    end
+    disp_ready <= ($urandom_range(99, 0) < disp_ready_percent);
+  end
+
+  // Link clock: sample events and drive the link layer model
+  always @(posedge link_clk) begin
+    logic [127:0] events;
+    bit [7:0] code;
+    bit core_quiet;
+    link_cycle++;
+    core_quiet = !core_rst_n || link_cycle <= core_release_link_cycle + 6;
+    for (int p = 0; p < PHYS; p++) begin
+      code = link_evt[8 * p +: 8];
+      if (code != 8'h00 && (link_rst_n || link_cycle == link_assert_link_cycle + 1)
+          && link_cycle >= link_release_cycle + 3 && !core_quiet) begin
+        if (p == trace_phy)
+          $display("[%0d] trace: event %h on phy %0d, delivered at %0d", core_cycle, code, p, core_cycle + 3);
+        model.sample_event(p, code, core_cycle);
+        if (code == 8'h10)
+          a2d_start[p] = core_cycle + 3;
+      end
+    end
+    if (garbage_events && link_cycle >= garbage_start) begin
+      link_evt <= (link_cycle % 2 == 0) ? {PHYS{8'h10}} : {PHYS{8'h30}};
+    end else if (!link_rst_n) begin
+      link_evt <= '0;
+    end else begin
+      link.quiet = !core_rst_n || link_cycle < core_release_link_cycle + 6;
+      events = link.step(link_cycle);
+      if (link_cycle == link_release_cycle + 2) begin
+        for (int p = 0; p < PHYS; p++)
+          if (first_event_phys[p])
+            events[8 * p +: 8] = first_event;
+      end
+      if (core_rst_n && link_cycle == core_release_link_cycle + 1 && core_first_event != 8'h00)
+        events = {PHYS{core_first_event}};
+      link_evt <= events;
+    end
+  end
+
+  // Register clock: acknowledge checks
+  always @(posedge reg_clk) begin
+    reg_cycle++;
+    if (!reg_rst_n && reg_cycle > reg_assert_cycle + 3 && csr_ack)
+      error("csr_ack high while the register port is in reset");
+    if (csr_ack && !last_ack && $realtime > core_assert_time + 4.0 * REG_PERIOD) begin
+      if (!core_rst_n)
+        error("csr_ack rose while the core is in reset");
+      else if (!core_init_done)
+        error("csr_ack rose during initialization");
+    end
+    last_ack = csr_ack;
+    if (reg_rst_n && core_init_done && $isunknown(csr_ack))
+      error("unknown value on csr_ack");
+  end
+
+  // Register access
+  task automatic csr_access(input bit write, input bit [15:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit done, input bit quiet = 1'b0);
+    int waited;
+    while (csr_busy)
+      @(posedge reg_clk);
+    csr_busy = 1'b1;
+    while (!reg_rst_n)
+      @(posedge reg_clk);
+    @(posedge reg_clk);
+    csr_req <= 1'b1;
+    csr_write <= write;
+    csr_addr <= address;
+    csr_wdata <= wdata;
+    csr_out_low = model.outstanding;
+    csr_out_high = model.outstanding;
+    done = 1'b0;
+    rdata = '0;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n)
+        break;
+      if (csr_ack) begin
+        done = 1'b1;
+        rdata = csr_rdata;
+        break;
+      end
+      waited++;
+      if (waited > CSR_TIMEOUT) begin
+        error($sformatf("no acknowledge for register %s at %h within %0d reg_clk cycles",
+                        write ? "write" : "read", address, CSR_TIMEOUT));
+        break;
+      end
+    end
+    csr_req <= 1'b0;
+    csr_write <= 1'b0;
+    csr_addr <= 16'($urandom);
+    csr_wdata <= $urandom;
+    if (done) begin
+      if ($isunknown(rdata) && !write)
+        error($sformatf("unknown read data from %h", address));
+      if (write)
+        model.reg_write(address, wdata);
+      else
+        model.reg_read(address, rdata, csr_out_low, csr_out_high, quiet);
+      waited = 0;
+      forever begin
+        @(posedge reg_clk);
+        if (!csr_ack || !reg_rst_n)
+          break;
+        waited++;
+        if (waited > 100) begin
+          error($sformatf("csr_ack stays high after csr_req fell (address %h)", address));
+          break;
+        end
+      end
+    end else begin
+      csr_lost++;
+    end
+    csr_busy = 1'b0;
+  endtask
+
+  task automatic csr_write_reg(input bit [15:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    bit done;
+    csr_access(1'b1, address, data, unused, done);
+  endtask
+
+  task automatic csr_read_reg(input bit [15:0] address, output bit [31:0] data, input bit quiet = 1'b0);
+    bit done;
+    csr_access(1'b0, address, 32'h0, data, done, quiet);
+  endtask
+
+  task automatic csr_expect(input bit [15:0] address, input bit [31:0] expected, input bit [31:0] mask,
+                            input string what);
+    bit [31:0] data;
+    csr_read_reg(address, data);
+    if ((data & mask) != (expected & mask))
+      error($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, expected, mask));
+  endtask
+
+  task automatic write_target(input int t, input bit [63:0] sas, input bit [15:0] awt, input bit [7:0] pbc,
+                              input bit [3:0] rate, input bit failed);
+    csr_write_reg(REG_SAS + 16'(2 * t), sas[31:0]);
+    csr_write_reg(REG_SAS + 16'(2 * t + 1), sas[63:32]);
+    csr_write_reg(REG_TSTATE + 16'(2 * t), {3'b0, failed, rate, pbc, awt});
+  endtask
+
+  // Clear the failed bit and set a rate for targets that must open
+  task automatic prepare_list(input int targets[$]);
+    @(posedge reg_clk);
+    reg_period = 2.53;
+    foreach (targets[i])
+      csr_write_reg(REG_TSTATE + 16'(2 * targets[i]), {4'b0, 4'(5 + targets[i] % 11), 24'h0});
+    @(posedge reg_clk);
+    reg_period = REG_PERIOD;
+    @(posedge reg_clk);
+  endtask
+
+  task automatic prepare_targets(input int first, input int count, input int stride);
+    int targets[$];
+    for (int i = 0; i < count; i++)
+      targets.push_back(first + i * stride);
+    prepare_list(targets);
+  endtask
+
+  task automatic prepare_target(input int t);
+    prepare_targets(t, 1, 1);
+  endtask
+
+  // Waiting helpers
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_source_empty(input int limit);
+    longint start;
+    start = core_cycle;
+    while (source.size() > 0) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit) begin
+        error($sformatf("%0d descriptors still not accepted after %0d cycles", source.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // Learn the sweep pass from the expiry of fresh RETRY rejects
+  task automatic probe_sweep();
+    bit [31:0] data;
+    longint start;
+    for (int i = 0; i < 3; i++) begin
+      link.dead[2040 + i] = REJ_RETRY;
+      target_mask[2040 + i] = 4'b1111;
+      add_frame(2040 + i);
+      start = core_cycle;
+      while (!model.in_backoff[2040 + i] && core_cycle - start < 2000)
+        @(posedge core_clk);
+      link.dead.delete(2040 + i);
+      csr_read_reg(REG_TSTATE + 16'(2 * (2040 + i) + 1), data);
+      $display("  [%0d] probe target %0d: TSTATE_B %h, expiry %0d", core_cycle, 2040 + i, data, data[5:1]);
+      wait_core(3000);
+    end
+  endtask
+
+  task automatic wait_drained(input int limit, input string what);
+    longint start;
+    int t;
+    bit [31:0] data;
+    start = core_cycle;
+    while (source.size() > 0 || model.outstanding > 0) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit) begin
+        t = model.oldest_frame_target();
+        error($sformatf("%s: %0d frames still queued after %0d cycles, oldest of target %0d (%0d queued, backoff %0b)",
+                        what, model.outstanding, limit, t, t >= 0 ? model.queued(t) : 0,
+                        t >= 0 ? model.in_backoff[t] : 1'b0));
+        for (int p = 0; p < PHYS; p++)
+          $display("  phy %0d: %s target %0d ready %0b", p, model.state[p].name(), model.target[p], model.ready[p]);
+        if (t >= 0 && model.in_backoff[t])
+          probe_sweep();
+        if (t >= 0) begin
+          csr_read_reg(REG_TSTATE + 16'(2 * t), data);
+          $display("  target %0d: TSTATE_A %h", t, data);
+          csr_read_reg(REG_TSTATE + 16'(2 * t + 1), data);
+          $display("  target %0d: TSTATE_B %h (in backoff %0b, expiry %0d, ports %b), last OPEN at %0d", t, data,
+                   data[0], data[5:1], data[9:6], model.last_open_cycle[t]);
+        end
+        return;
+      end
+    end
+    $display("[%0d] %s: drained in %0d cycles", core_cycle, what, core_cycle - start);
+  endtask
+
+  task automatic wait_idle(input int limit);
+    longint start;
+    start = core_cycle;
+    while (!model.all_idle()) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit) begin
+        error($sformatf("phys not idle after %0d cycles", limit));
+        for (int p = 0; p < PHYS; p++)
+          $display("  phy %0d: %s target %0d", p, model.state[p].name(), model.target[p]);
+        return;
+      end
+    end
+    wait_core(20);
+  endtask
+
+  task automatic wait_ready(input bit [15:0] phys, input int limit);
+    longint start;
+    bit all;
+    start = core_cycle;
+    forever begin
+      all = 1'b1;
+      for (int p = 0; p < PHYS; p++)
+        if (phys[p] && !(model.ready[p] && model.state[p] != PHY_NEED_CANCEL && model.state[p] != PHY_CANCEL_WAIT
+                         && model.state[p] != PHY_LINK_RESET))
+          all = 1'b0;
+      if (all)
+        break;
+      @(posedge core_clk);
+      if (core_cycle - start > limit) begin
+        error($sformatf("phys %b not ready after %0d cycles", phys, limit));
+        for (int p = 0; p < PHYS; p++)
+          $display("  phy %0d: %s ready %0b", p, model.state[p].name(), model.ready[p]);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_init(input int limit);
+    longint start;
+    start = core_cycle;
+    while (!(core_rst_n && core_init_done)) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit) begin
+        error($sformatf("initialization not done after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Check the registers at rest
+  task automatic check_rest(input string what);
+    bit [31:0] data;
+    csr_read_reg(REG_FREE_COUNT, data, 1'b1);
+    $display("[%0d] %s: FREE_COUNT %0d", core_cycle, what, data[10:0]);
+    csr_read_reg(REG_STATUS, data, 1'b1);
+    for (int p = 0; p < PHYS; p += 5)
+      csr_expect(REG_PHY_STATUS + 16'(p), 32'h0, 32'h1, $sformatf("%s, phy %0d holds no target", what, p));
+  endtask
+
+  // Resets
+  task automatic core_reset_assert();
+    core_rst_n = 1'b0;
+    core_assert_cycle = core_cycle;
+    core_assert_time = $realtime;
+    core_init_done = 1'b0;
+    model.core_reset(core_cycle);
+    link.quiet = 1'b1;
+    for (int p = 0; p < PHYS; p++) begin
+      link.clear_phy(p);
+      a2d_start[p] = 0;
+    end
+    $display("[%0d] core reset asserted", core_cycle);
+  endtask
+
+  task automatic core_reset_release();
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    core_release_link_cycle = link_cycle;
+    $display("[%0d] core reset released", core_cycle);
+  endtask
+
+  task automatic link_reset_assert();
+    link_rst_n = 1'b0;
+    link_assert_cycle = core_cycle;
+    link_assert_link_cycle = link_cycle;
+    model.link_reset(core_cycle);
+    link.reset_all();
+    for (int p = 0; p < PHYS; p++)
+      a2d_start[p] = 0;
+    $display("[%0d] link reset asserted", core_cycle);
+  endtask
+
+  task automatic link_reset_release();
+    link_rst_n = 1'b1;
+    link_release_cycle = link_cycle;
+    model.link_release(core_cycle);
+    $display("[%0d] link reset released", core_cycle);
+  endtask
+
+  task automatic reg_reset_assert();
+    reg_rst_n = 1'b0;
+    reg_assert_cycle = reg_cycle;
+    $display("[%0d] register port reset asserted", core_cycle);
+  endtask
+
+  task automatic reg_reset_release();
+    reg_rst_n = 1'b1;
+    reg_release_cycle = reg_cycle;
+    $display("[%0d] register port reset released", core_cycle);
+  endtask
+
+  // Bring the phys up with one PHY_STATUS each, all in one link cycle
+  task automatic phys_up(input bit [15:0] phys);
+    for (int p = 0; p < PHYS; p++)
+      if (phys[p])
+        link.inject(p, 8'h61);
+  endtask
+
+  task automatic startup(input bit [15:0] phys);
+    model.link_reset(0);
+    for (int p = 0; p < PHYS; p++)
+      link.up[p] = phys[p];
+    #(RESET_MIN + 23.7);
+    reg_reset_release();
+    #3.1;
+    link_reset_release();
+    #5.3;
+    core_reset_release();
+    wait_init(6000);
+    wait_ready(phys, 3000);
+    $display("[%0d] started, phys %b ready", core_cycle, phys);
+  endtask
+
+  task automatic configure(input bit [15:0] inact, input bit [19:0] max_connect, input bit [23:0] backoff);
+    csr_write_reg(REG_INACT_TIME, {16'h0, inact});
+    csr_write_reg(REG_MAX_CONNECT, {12'h0, max_connect});
+    csr_write_reg(REG_BACKOFF, {8'h0, backoff});
+  endtask
+
+  // Decision rate of a port, seen as its OPEN commands
+  task automatic pick_rounds(input bit [3:0] ports, input bit [3:0] mask, input int first_row, input int rows,
+                             input int rounds, output real interval);
+    longint span;
+    int intervals;
+    int t;
+    longint start;
+    int targets[$];
+    for (int q = 0; q < 4; q++) begin
+      open_times[q].delete();
+      open_targets[q].delete();
+    end
+    link.gang = ports;
+    link.gang_kind = REJ_RETRY;
+    link.gang_rounds = 0;
+    record_opens = 1'b1;
+    targets.delete();
+    for (int i = 0; i < rows; i++)
+      targets.push_back(16 * (first_row + i) + ((5 * i + 3) % 16));
+    prepare_list(targets);
+    for (int i = 0; i < rows; i++) begin
+      t = 16 * (first_row + i) + ((5 * i + 3) % 16);
+      target_mask[t] = mask;
+      add_frame(t);
+    end
+    start = core_cycle;
+    while (link.gang_rounds < rounds * $countones(ports) && core_cycle - start < 20000)
+      @(posedge core_clk);
+    if (link.gang_rounds < rounds * $countones(ports))
+      error($sformatf("only %0d rounds of picks on ports %b", link.gang_rounds, ports));
+    record_opens = 1'b0;
+    link.gang = 4'b0000;
+    span = 0;
+    intervals = 0;
+    for (int q = 0; q < 4; q++) begin
+      if (!ports[q])
+        continue;
+      for (int r = 1; r < rounds; r++) begin
+        if (open_times[q].size() < 4 * r + 4)
+          break;
+        span += open_times[q][4 * r + 3] - open_times[q][4 * r];
+        intervals += 3;
+        $display("[%0d] port %0d round %0d: OPENs at +0 +%0d +%0d +%0d", core_cycle, q, r,
+                 open_times[q][4 * r + 1] - open_times[q][4 * r], open_times[q][4 * r + 2] - open_times[q][4 * r],
+                 open_times[q][4 * r + 3] - open_times[q][4 * r]);
+      end
+    end
+    interval = intervals > 0 ? real'(span) / real'(intervals) : 99.0;
+    $display("[%0d] ports %b, targets on ports %b: %0.3f cycles per decision over %0d intervals",
+             core_cycle, ports, mask, interval, intervals);
+  endtask
+
+  // Stream one long queue and time it
+  task automatic stream_one(input int t, input int frames, output real interval, output int latency);
+    longint start;
+    target_mask[t] = 4'b0001;
+    link.held[t] = 1'b1;
+    watch_times.delete();
+    watch_target = t;
+    add_frames(t, frames);
+    wait_source_empty(4 * frames);
+    wait_core(60);
+    start = core_cycle;
+    while (!(model.state[0] == PHY_OPEN_PENDING && model.target[0] == t) && core_cycle - start < 2000)
+      @(posedge core_clk);
+    if (model.target[0] != t)
+      error($sformatf("no OPEN for streaming target %0d on phy 0", t));
+    a2d_max = -1;
+    measure_a2d = 1'b1;
+    disp_ready_percent = 100;
+    link.held.delete(t);
+    start = core_cycle;
+    while (watch_times.size() < frames && core_cycle - start < 20 * frames)
+      @(posedge core_clk);
+    measure_a2d = 1'b0;
+    watch_target = -1;
+    if (watch_times.size() < frames) begin
+      error($sformatf("only %0d of %0d frames of the streaming target came out", watch_times.size(), frames));
+      interval = 99.0;
+    end else begin
+      interval = real'(watch_times[frames - 1] - watch_times[0]) / real'(frames - 1);
+    end
+    latency = a2d_max;
+    $display("[%0d] streamed %0d frames of target %0d: %0.3f cycles per frame, %0d cycles from accept",
+             core_cycle, frames, t, interval, latency);
+  endtask
+
+  // Background register reads
+  bit background_reads = 1'b0;
+
+  task automatic read_loop();
+    bit [31:0] data;
+    int choice;
+    while (background_reads) begin
+      choice = $urandom_range(5, 0);
+      case (choice)
+        0: csr_read_reg(REG_FREE_COUNT, data);
+        1: csr_read_reg(REG_STATUS, data);
+        2: csr_read_reg(REG_PHY_STATUS + 16'($urandom_range(15, 0)), data);
+        3: csr_read_reg(REG_TSTATE + 16'($urandom_range(4095, 0)), data);
+        4: csr_read_reg(REG_SAS + 16'($urandom_range(31, 0)), data);
+        default: csr_read_reg(REG_ID, data);
+      endcase
+    end
+  endtask
+
+  // Random traffic over a window of targets that moves through all of them
+  bit traffic_on = 1'b0;
+  int traffic_count = 0;
+  int traffic_hold_percent = 4;
+  int traffic_close_percent = 4;
+  int traffic_span = 2048;
+  int traffic_base = 0;
+
+  task automatic traffic_loop();
+    int t;
+    while (traffic_on) begin
+      while (source.size() < 48) begin
+        if ($urandom_range(9, 0) == 0)
+          t = traffic_base + $urandom_range(traffic_span - 1, 0);
+        else
+          t = traffic_base + ((traffic_count / 3 + $urandom_range(127, 0)) % traffic_span);
+        add_frame(t, $urandom_range(99, 0) < traffic_close_percent, $urandom_range(99, 0) < traffic_hold_percent);
+        traffic_count++;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic busy_link();
+    link.accept_percent = 88;
+    link.retry_percent = 4;
+    link.pathway_percent = 3;
+    link.other_retry_percent = 2;
+    link.activity_permille = 20;
+    link.close_permille = 2;
+    link.break_permille = 1;
+    link.close_break_percent = 5;
+  endtask
+
+  task automatic quiet_link();
+    link.retry_percent = 0;
+    link.pathway_percent = 0;
+    link.other_retry_percent = 0;
+    link.activity_permille = 0;
+    link.close_permille = 0;
+    link.break_permille = 0;
+    link.close_break_percent = 0;
+  endtask
+
+  // Run 1: sustained workload and the throughput figures
+  task automatic test_workload();
+    real pick_total;
+    real pick_port;
+    real disp_interval;
+    int latency;
+    int worst_latency;
+    int unused;
+    longint start;
+    real linkup;
+    startup(16'h0000);
+    configure(16'd48, 20'd4000, 24'h004011);
+    for (int t = 2000; t < 2016; t++)
+      write_target(t, {32'h5000_0000 | t, 32'hC0DE_0000 | t}, 16'h0, 8'h0, 4'(8 + t % 4), 1'b0);
+    for (int t = 0; t < 16; t++)
+      write_target(t, {32'h5100_0000 | t, 32'h1234_0000 | t}, 16'(t * 3), 8'(t), 4'(t % 12), 1'b0);
+    csr_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    csr_expect(REG_INACT_TIME, 32'd48, 32'hFFFF_FFFF, "INACT_TIME");
+
+    // Link-up burst with input running
+    $display("[%0d] link-up burst", core_cycle);
+    measure_enq = 1'b1;
+    for (int i = 0; i < 700; i++)
+      add_frame($urandom_range(2047, 0));
+    while (source.size() > 300)
+      @(posedge core_clk);
+    for (int q = 0; q < 4; q++) begin
+      open_times[q].delete();
+      open_targets[q].delete();
+    end
+    record_opens = 1'b1;
+    for (int p = 0; p < PHYS; p++)
+      link.up[p] = 1'b1;
+    phys_up(16'hFFFF);
+    wait_source_empty(3000);
+    record_opens = 1'b0;
+    linkup = 0.0;
+    for (int q = 0; q < 4; q++)
+      if (open_times[q].size() >= 4)
+        linkup += real'(open_times[q][3] - open_times[q][0]) / 12.0;
+    $display("[%0d] link-up: enqueue %0.3f cycles per descriptor (%0d stalls past two cycles), first four OPENs per port %0.3f cycles apart",
+             core_cycle, real'(enq_offered) / real'(enq_taken), enq_stalls, linkup);
+    wait_drained(20000, "link-up burst");
+    wait_idle(2000);
+
+    // Dispatch rate and accept latency, without contention
+    stream_one(2000, 300, disp_interval, latency);
+    worst_latency = latency;
+    wait_idle(2000);
+    for (int q = 0; q < 4; q++) begin
+      target_mask[2001 + q] = 4'(1 << q);
+      link.held[2001 + q] = 1'b1;
+      add_frames(2001 + q, 3);
+      wait_source_empty(200);
+      start = core_cycle;
+      while (!(model.state[4 * q] == PHY_OPEN_PENDING) && core_cycle - start < 1000)
+        @(posedge core_clk);
+      wait_core(17 + q);
+      a2d_max = -1;
+      measure_a2d = 1'b1;
+      link.held.delete(2001 + q);
+      wait_drained(2000, "accept latency");
+      measure_a2d = 1'b0;
+      if (a2d_max > worst_latency)
+        worst_latency = a2d_max;
+      wait_idle(2000);
+    end
+
+    // Decision rate of each port alone
+    pick_total = 0.0;
+    for (int q = 0; q < 4; q++) begin
+      pick_rounds(4'(1 << q), 4'(1 << q), 32 * q, 32, 6, pick_port);
+      pick_total += pick_port;
+    end
+
+    // Sustained traffic over every target
+    $display("[%0d] sustained traffic", core_cycle);
+    busy_link();
+    disp_ready_percent = 95;
+    for (int t = 0; t < TARGETS; t++)
+      target_used[t] = 1'b0;
+    traffic_on = 1'b1;
+    background_reads = 1'b1;
+    fork
+      traffic_loop();
+      read_loop();
+    join_none
+    wait_core(22000);
+    traffic_on = 1'b0;
+    unused = 0;
+    for (int t = 0; t < TARGETS; t++)
+      if (!target_used[t]) begin
+        add_frame(t);
+        unused++;
+      end
+    $display("[%0d] %0d descriptors of sustained traffic, %0d more for unused targets", core_cycle,
+             traffic_count, unused);
+    wait_source_empty(8000);
+    measure_enq = 1'b0;
+    background_reads = 1'b0;
+    quiet_link();
+    disp_ready_percent = 100;
+    wait_drained(30000, "sustained traffic");
+    wait_idle(3000);
+    check_rest("after the workload");
+    for (int t = 0; t < TARGETS; t++)
+      if (model.target_dispatched[t] == 0)
+        error($sformatf("target %0d never dispatched a frame", t));
+
+    $display("enqueue: %0d descriptors in %0d offered cycles, %0d stalls past two cycles", enq_taken, enq_offered,
+             enq_stalls);
+    $display("FIGURE enq_interval %0.3f", real'(enq_offered) / real'(enq_taken));
+    $display("FIGURE disp_interval %0.3f", disp_interval);
+    $display("FIGURE pick_interval %0.3f", pick_total / 4.0);
+    $display("FIGURE accept_to_dispatch %0d", worst_latency);
+    if (real'(enq_offered) / real'(enq_taken) > 2.0)
+      error("enqueue slower than one descriptor every two cycles");
+    if (disp_interval > 1.0)
+      error("dispatch slower than one descriptor per cycle");
+    if (pick_total / 4.0 > 4.0)
+      error("port decisions slower than one every four cycles");
+    if (worst_latency > 6 || worst_latency < 0)
+      error("accept to dispatch over six cycles");
+  endtask
+
+  // Traffic for the reset runs
+  task automatic start_traffic();
+    busy_link();
+    disp_ready_percent = 90;
+    traffic_on = 1'b1;
+    fork
+      traffic_loop();
+    join_none
+  endtask
+
+  task automatic stop_traffic_and_drain(input string what);
+    traffic_on = 1'b0;
+    wait_core(2);
+    quiet_link();
+    disp_ready_percent = 100;
+    wait_drained(30000, what);
+    wait_idle(3000);
+  endtask
+
+  // Hold one target's OPEN on phy 0 so that a reset meets it pending
+  task automatic pending_open(input int t, input int limit);
+    longint start;
+    link.held[t] = 1'b1;
+    target_mask[t] = 4'b0001;
+    add_frames(t, 4);
+    start = core_cycle;
+    while (!(model.target[0] == t && model.state[0] == PHY_OPEN_PENDING)
+           && !(model.target[1] == t && model.state[1] == PHY_OPEN_PENDING)
+           && !(model.target[2] == t && model.state[2] == PHY_OPEN_PENDING)
+           && !(model.target[3] == t && model.state[3] == PHY_OPEN_PENDING)
+           && core_cycle - start < limit)
+      @(posedge core_clk);
+  endtask
+
+  // Run 2: core reset alone in mid-traffic
+  task automatic test_core_reset();
+    bit [31:0] data;
+    bit done;
+    bit finished;
+    longint start;
+    startup(16'hFFFF);
+    configure(16'd64, 20'd8000, 24'h004021);
+    write_target(100, 64'h0123_4567_89AB_CDEF, 16'h0123, 8'h05, 4'hA, 1'b0);
+    write_target(101, 64'h1111_2222_3333_4444, 16'h0, 8'h0, 4'h8, 1'b0);
+    prepare_target(102);
+    start_traffic();
+    wait_core(3000);
+    pending_open(101, 2000);
+
+    // Put a target into a long backoff
+    link.dead[102] = REJ_RETRY;
+    target_mask[102] = 4'b0010;
+    configure(16'd64, 20'd8000, 24'h00402F);
+    add_frames(102, 2);
+    start = core_cycle;
+    while (!model.in_backoff[102] && core_cycle - start < 4000)
+      @(posedge core_clk);
+    wait_core(30);
+    csr_read_reg(REG_TSTATE + 16'(2 * 102 + 1), data);
+    if (!data[0])
+      error($sformatf("target 102 not in backoff after RETRY, TSTATE_B %h", data));
+    link.dead.delete(102);
+
+    // Reset in mid-traffic with events arriving throughout
+    add_frames(104, 2);
+    wait_core(9);
+    #0.17;
+    core_reset_assert();
+    garbage_start = link_cycle + 4;
+    garbage_events = 1'b1;
+    #(RESET_MIN + 31.3);
+    garbage_events = 1'b0;
+    traffic_on = 1'b0;
+    #(LINK_PERIOD);
+    link.held.delete(101);
+    core_first_event = 8'h10;
+
+    // Access in the first reg_clk cycle after the reset ends
+    finished = 1'b0;
+    fork
+      begin
+        csr_access(1'b0, REG_SAS + 16'(2 * 100), 32'h0, data, done);
+        finished = 1'b1;
+      end
+    join_none
+    core_reset_release();
+    wait_core(20);
+    core_first_event = 8'h00;
+    while (!finished)
+      @(posedge reg_clk);
+    if (!done || data != 32'h89AB_CDEF)
+      error($sformatf("SAS read started in the first cycle after a core reset: %h (done %0b)", data, done));
+    if (!core_init_done)
+      error("register read finished before initialization");
+
+    // Descriptor offered in the first cycle of readiness
+    wait_init(6000);
+    csr_expect(REG_INACT_TIME, 32'd256, 32'hFFFF_FFFF, "INACT_TIME after core reset");
+    csr_expect(REG_MAX_CONNECT, 32'd65536, 32'hFFFF_FFFF, "MAX_CONNECT after core reset");
+    csr_expect(REG_BACKOFF, 32'h0000_4021, 32'hFFFF_FFFF, "BACKOFF after core reset");
+    csr_expect(REG_TSTATE + 16'(2 * 102 + 1), 32'h0, 32'h1, "backoff cleared by core reset");
+    csr_read_reg(REG_TSTATE + 16'(2 * 100), data, 1'b1);
+    csr_read_reg(REG_TSTATE + 16'(2 * 101), data, 1'b1);
+    csr_expect(REG_SAS + 16'(2 * 100 + 1), 32'h0123_4567, 32'hFFFF_FFFF, "SAS address kept");
+    csr_read_reg(REG_STATUS, data);
+    wait_ready(16'hFFFF, 3000);
+    csr_read_reg(REG_STATUS, data, 1'b1);
+    configure(16'd64, 20'd8000, 24'h004021);
+    start_traffic();
+    wait_core(4000);
+    stop_traffic_and_drain("after core reset");
+    check_rest("after core reset");
+  endtask
+
+  // Run 3: link reset alone in mid-traffic
+  task automatic test_link_reset();
+    bit [31:0] data;
+    startup(16'hFFFF);
+    configure(16'd64, 20'd8000, 24'h004011);
+    write_target(200, 64'hAAAA_0000_BBBB_0200, 16'h0, 8'h0, 4'h9, 1'b0);
+    prepare_target(201);
+    start_traffic();
+    wait_core(3000);
+
+    // A long queue streaming and an OPEN pending when the reset comes
+    target_mask[201] = 4'b0100;
+    add_frames(201, 60);
+    pending_open(200, 2000);
+    wait_core(40);
+    disp_ready_percent = 60;
+    #0.41;
+    link_reset_assert();
+    garbage_start = link_cycle + 3;
+    link.status_after_cancel = 1'b0;
+    first_event = 8'h61;
+    first_event_phys = 16'hFFFF;
+    fork
+      begin
+        csr_read_reg(REG_STATUS, data);
+        if (!data[1])
+          error($sformatf("STATUS does not show the link domain in reset: %h", data));
+        if (data[17:2] != 16'h0)
+          error($sformatf("phy ready flags %b during link reset", data[17:2]));
+      end
+    join_none
+    garbage_events = 1'b1;
+    #(RESET_MIN + 250.3);
+    garbage_events = 1'b0;
+    #(LINK_PERIOD);
+    link.held.delete(200);
+    link_reset_release();
+    for (int p = 0; p < PHYS; p++)
+      link.up[p] = 1'b1;
+    wait_ready(16'hFFFF, 3000);
+    first_event_phys = '0;
+    link.status_after_cancel = 1'b1;
+    wait_core(50);
+    csr_read_reg(REG_STATUS, data);
+    if (data[17:2] != 16'hFFFF || data[1])
+      error($sformatf("STATUS %h after the link reset and PHY_STATUS in its first cycle", data));
+    wait_core(3000);
+    stop_traffic_and_drain("after link reset");
+    check_rest("after link reset");
+  endtask
+
+  // Run 4: register port reset alone in mid-traffic
+  task automatic test_reg_reset();
+    bit [31:0] data;
+    bit done;
+    bit finished;
+    startup(16'hFFFF);
+    configure(16'd77, 20'd8000, 24'h004011);
+    start_traffic();
+    wait_core(2000);
+
+    // Reset the register port during an access
+    fork
+      csr_access(1'b0, REG_INACT_TIME, 32'h0, data, done);
+    join_none
+    wait_core(30);
+    #0.23;
+    reg_reset_assert();
+    repeat (3)
+      @(posedge reg_clk);
+    while (csr_busy)
+      @(posedge reg_clk);
+    finished = 1'b0;
+    fork
+      begin
+        csr_access(1'b0, REG_INACT_TIME, 32'h0, data, done);
+        finished = 1'b1;
+      end
+    join_none
+    #(RESET_MIN + 17.1);
+    reg_reset_release();
+    while (!finished)
+      @(posedge reg_clk);
+    if (!done || data != 32'd77)
+      error($sformatf("INACT_TIME read started in the first cycle after a register port reset: %h (done %0b)",
+                      data, done));
+    csr_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after register port reset");
+
+    // Reset with a write in flight, then rewrite
+    fork
+      csr_access(1'b1, REG_MAX_CONNECT, 32'd9000, data, done);
+    join_none
+    wait_core(40);
+    reg_reset_assert();
+    #(RESET_MIN + 3.3);
+    reg_reset_release();
+    csr_write_reg(REG_MAX_CONNECT, 32'd8000);
+    csr_expect(REG_MAX_CONNECT, 32'd8000, 32'hFFFF_FFFF, "MAX_CONNECT after register port reset");
+    wait_core(3000);
+    stop_traffic_and_drain("after register port reset");
+    check_rest("after register port reset");
+  endtask
+
+  // Run 5: minimum-length resets from a random state, and in each cycle of a crossing
+  task automatic test_reset_sweep();
+    bit [31:0] data;
+    bit done;
+    int t;
+    longint start;
+    startup(16'hFFFF);
+    configure(16'd64, 20'd8000, 24'h004011);
+    prepare_targets(300, 8, 1);
+    prepare_targets(320, 6, 1);
+
+    // All three resets together
+    start_traffic();
+    wait_core(2500 + $urandom_range(500, 0));
+    #0.37;
+    core_reset_assert();
+    #1.9;
+    link_reset_assert();
+    #2.3;
+    reg_reset_assert();
+    #(RESET_MIN);
+    traffic_on = 1'b0;
+    quiet_link();
+    link_reset_release();
+    #0.7;
+    core_reset_release();
+    reg_reset_release();
+    for (int p = 0; p < PHYS; p++)
+      link.up[p] = 1'b1;
+    wait_init(6000);
+    wait_ready(16'hFFFF, 3000);
+    wait_drained(40000, "after all resets together");
+    wait_idle(2000);
+    check_rest("after all resets together");
+    configure(16'd64, 20'd8000, 24'h004011);
+
+    // Each reset alone at its minimum length
+    start_traffic();
+    wait_core(1500 + $urandom_range(300, 0));
+    link_reset_assert();
+    #(RESET_MIN);
+    link_reset_release();
+    for (int p = 0; p < PHYS; p++)
+      link.up[p] = 1'b1;
+    wait_ready(16'hFFFF, 3000);
+    wait_core(1000 + $urandom_range(300, 0));
+    reg_reset_assert();
+    #(RESET_MIN);
+    reg_reset_release();
+    csr_expect(REG_INACT_TIME, 32'd64, 32'hFFFF_FFFF, "INACT_TIME after minimum register port reset");
+    traffic_on = 1'b0;
+    stop_traffic_and_drain("after minimum resets");
+
+    // Link reset in each core cycle around an OPEN_ACCEPT crossing, from before its link_clk edge to past its read
+    for (int k = 0; k < 24; k++) begin
+      t = 300 + k % 8;
+      target_mask[t] = 4'b0001;
+      link.held[t] = 1'b1;
+      add_frames(t, 6);
+      start = core_cycle;
+      while (!(model.target[0] == t && model.state[0] == PHY_OPEN_PENDING) && core_cycle - start < 2000)
+        @(posedge core_clk);
+      @(posedge link_clk);
+      link.held.delete(t);
+      wait_core(k);
+      #0.05;
+      link_reset_assert();
+      #(RESET_MIN);
+      link_reset_release();
+      for (int p = 0; p < PHYS; p++)
+        link.up[p] = 1'b1;
+      wait_ready(16'hFFFF, 3000);
+      wait_drained(6000, $sformatf("link reset %0d cycles into a crossing", k));
+      wait_idle(2000);
+    end
+
+    // Register port reset in each reg_clk cycle of an access
+    for (int k = 0; k < 10; k++) begin
+      fork
+        csr_access(1'b1, REG_SAS + 16'(2 * 400), 32'hA000_0000 | k, data, done);
+      join_none
+      @(posedge reg_clk);
+      repeat (k)
+        @(posedge reg_clk);
+      #1.3;
+      reg_reset_assert();
+      #(RESET_MIN);
+      reg_reset_release();
+      while (csr_busy)
+        @(posedge reg_clk);
+      csr_write_reg(REG_SAS + 16'(2 * 400), 32'hB000_0000 | k);
+      csr_expect(REG_SAS + 16'(2 * 400), 32'hB000_0000 | k, 32'hFFFF_FFFF,
+                 $sformatf("SAS after register port reset %0d cycles into an access", k));
+    end
+
+    // Core reset in each cycle of a register access and of an event crossing
+    for (int k = 0; k < 6; k++) begin
+      target_mask[320 + k] = 4'b0010;
+      link.held[320 + k] = 1'b1;
+      add_frames(320 + k, 3);
+      start = core_cycle;
+      while (!(model.target[4] == 320 + k && model.state[4] == PHY_OPEN_PENDING) && core_cycle - start < 2000)
+        @(posedge core_clk);
+      fork
+        csr_access(1'b1, REG_SAS + 16'(2 * 401), 32'hC000_0000 | k, data, done);
+      join_none
+      @(posedge reg_clk);
+      link.held.delete(320 + k);
+      repeat (k)
+        @(posedge reg_clk);
+      wait_core(k);
+      #0.09;
+      core_reset_assert();
+      #(RESET_MIN);
+      core_reset_release();
+      while (csr_busy)
+        @(posedge reg_clk);
+      csr_expect(REG_SAS + 16'(2 * 401), 32'hC000_0000 | k, 32'hFFFF_FFFF,
+                 $sformatf("SAS write over a core reset %0d cycles into it", k));
+      wait_init(6000);
+      wait_ready(16'hFFFF, 3000);
+      add_frames(320 + k, 2);
+      wait_drained(4000, $sformatf("core reset %0d cycles into a crossing", k));
+      wait_idle(2000);
+    end
+    check_rest("after the reset sweep");
+  endtask
+
+  // Run 6: pool exhaustion with appends to a held target
+  task automatic test_exhaust();
+    bit [31:0] data;
+    int t;
+    startup(16'h0FFF);
+    configure(16'd64, 20'd20000, 24'h004011);
+    prepare_target(7);
+
+    // Fill the pool with frames for targets that only port 3 reaches
+    for (int i = 0; i < 1016; i++) begin
+      t = 1024 + (i % 250) * 4;
+      target_mask[t] = 4'b1000;
+      add_frame(t);
+    end
+    wait_source_empty(4000);
+    wait_core(50);
+    csr_read_reg(REG_FREE_COUNT, data, 1'b1);
+
+    // Stream a held target through the last free descriptors
+    target_mask[7] = 4'b0001;
+    disp_ready_percent = 80;
+    for (int i = 0; i < 1200; i++)
+      add_frame(7, 1'b0, 1'b1);
+    background_reads = 1'b1;
+    fork
+      read_loop();
+    join_none
+    wait_source_empty(12000);
+    $display("[%0d] desc_in_ready low for %0d cycles with the pool full", core_cycle, ready_low_cycles);
+    if (ready_low_cycles == 0)
+      error("pool never reached exhaustion");
+
+    // Appends while the holding phy drains and closes
+    offer_percent = 30;
+    for (int i = 0; i < 600; i++)
+      add_frame(7, $urandom_range(9, 0) == 0, $urandom_range(3, 0) == 0);
+    wait_source_empty(12000);
+    offer_percent = 100;
+    background_reads = 1'b0;
+    wait_core(300);
+
+    // Fill the pool completely, then drain it
+    for (int i = 0; i < 40; i++)
+      add_frame(1024 + 4 * i);
+    wait_core(200);
+    if (model.outstanding != POOL_DEPTH)
+      error($sformatf("%0d descriptors outstanding with input waiting, expected the full pool", model.outstanding));
+    csr_read_reg(REG_FREE_COUNT, data, 1'b1);
+    disp_ready_percent = 100;
+    for (int p = 12; p < 16; p++)
+      link.up[p] = 1'b1;
+    phys_up(16'hF000);
+    wait_drained(40000, "full pool");
+    wait_idle(3000);
+    check_rest("after exhaustion");
+  endtask
+
+  // Run 7: arbitration fairness, summary bits and ownership
+  task automatic test_arbiter();
+    real interval;
+    int gap[int];
+    longint last_open[int];
+    int others;
+    int worst;
+    int t;
+    startup(16'hFFFF);
+    configure(16'd64, 20'd8000, 24'h004011);
+    prepare_targets(80, 16, 1);
+
+    // Many backlogged targets in one row on one port, each connection ended by the link
+    link.close_at_accept = 4'b0001;
+    for (int i = 0; i < 16; i++) begin
+      target_mask[80 + i] = 4'b0001;
+      add_frames(80 + i, 6);
+    end
+    for (int q = 0; q < 4; q++) begin
+      open_times[q].delete();
+      open_targets[q].delete();
+    end
+    record_opens = 1'b1;
+    wait_drained(20000, "one backlogged row");
+    record_opens = 1'b0;
+    link.close_at_accept = 4'b0000;
+    worst = 0;
+    for (int i = 0; i < open_targets[0].size(); i++) begin
+      t = open_targets[0][i];
+      others = 0;
+      for (int j = i - 1; j >= 0 && open_targets[0][j] != t; j--)
+        others++;
+      if (others > worst && others != i)
+        worst = others;
+    end
+    $display("[%0d] one row: %0d OPENs, at most %0d other grants between grants of one target", core_cycle,
+             open_targets[0].size(), worst);
+    if (worst > 20)
+      error($sformatf("a backlogged target waited %0d grants in its row", worst));
+    if (open_targets[0].size() < 24)
+      error($sformatf("only %0d grants in the backlogged row", open_targets[0].size()));
+    wait_idle(2000);
+
+    // The same row with one frame per connection by close after
+    for (int i = 0; i < 16; i++)
+      add_frames(80 + i, 2, 1'b1, 1'b0);
+    wait_drained(20000, "close-after row");
+    for (int i = 0; i < 16; i++)
+      if (model.target_opened[80 + i] < 3)
+        error($sformatf("target %0d granted %0d times, expected at least 3", 80 + i, model.target_opened[80 + i]));
+    wait_idle(2000);
+
+    // Decision rate with one target per row, one port and then shared ports
+    pick_rounds(4'b0001, 4'b0001, 8, 40, 8, interval);
+    if (interval > 4.0)
+      error($sformatf("one port with one target per row: %0.3f cycles per decision", interval));
+    pick_rounds(4'b0011, 4'b0011, 56, 64, 8, interval);
+    if (interval > 4.0)
+      error($sformatf("two ports sharing targets: %0.3f cycles per decision", interval));
+    wait_drained(20000, "pick rounds");
+    wait_idle(2000);
+
+    // Appends to empty targets in other rows while grants go on
+    busy_link();
+    link.retry_percent = 0;
+    link.pathway_percent = 0;
+    link.other_retry_percent = 0;
+    for (int k = 0; k < 24; k++) begin
+      for (int i = 0; i < 12; i++) begin
+        t = 16 * ((k * 5 + i * 11) % 128) + ((i * 7 + k) % 16);
+        target_mask[t] = 4'($urandom_range(15, 1));
+        add_frame(t, 1'b0, 1'b0);
+      end
+      wait_core(k % 8);
+      t = 16 * ((k * 37 + 64) % 128) + (k % 16);
+      target_mask[t] = 4'b1111;
+      add_frame(t);
+      wait_core(60 + k);
+    end
+    wait_drained(8000, "appends during grants");
+    wait_idle(2000);
+
+    // Targets on several ports under random load
+    for (int i = 0; i < 600; i++) begin
+      t = $urandom_range(511, 0);
+      target_mask[t] = 4'b1111;
+      add_frame(t, $urandom_range(9, 0) == 0, 1'b0);
+    end
+    wait_drained(20000, "targets on every port");
+    quiet_link();
+    wait_idle(3000);
+    check_rest("after arbitration");
+  endtask
+
+  // Run 8: rejects, dead targets and target state
+  task automatic test_reject();
+    bit [31:0] data;
+    int good_before;
+    int good_after;
+    int dead_opens;
+    longint start;
+    int kinds[$] = '{2, 3, 4, 5, 6, 8, 10, 15};
+    startup(16'hFFFF);
+    configure(16'd64, 20'd8000, 24'h004011);
+    prepare_targets(600, 100, 1);
+    prepare_targets(710, 8, 1);
+
+    // Rate of other targets with and without a dead one
+    link.accept_percent = 100;
+    for (int t = 600; t < 700; t++)
+      target_mask[t] = 4'b0001;
+    traffic_base = 600;
+    traffic_span = 100;
+    traffic_hold_percent = 0;
+    traffic_close_percent = 0;
+    traffic_on = 1'b1;
+    fork
+      traffic_loop();
+    join_none
+    wait_core(500);
+    good_before = model.sent_count;
+    wait_core(3000);
+    good_before = model.sent_count - good_before;
+    target_mask[650] = 4'b0001;
+    link.dead[650] = REJ_NO_DEST;
+    dead_opens = model.target_opened[650];
+    wait_core(500);
+    good_after = model.sent_count;
+    wait_core(3000);
+    good_after = model.sent_count - good_after;
+    $display("[%0d] frames sent in 3000 cycles: %0d before the dead target, %0d with it", core_cycle,
+             good_before, good_after);
+    if (good_after * 10 < good_before * 9)
+      error("a dead target slows the other targets");
+    traffic_on = 1'b0;
+    wait_drained(20000, "dead target under load");
+    wait_idle(2000);
+    if (model.target_opened[650] - dead_opens > 1)
+      error($sformatf("dead target opened %0d times", model.target_opened[650] - dead_opens));
+    csr_expect(REG_TSTATE + 16'(2 * 650), 32'h1000_0000, 32'h1000_0000, "dead target marked failed");
+
+    // Every fatal kind
+    foreach (kinds[i]) begin
+      target_mask[710 + i] = 4'(1 << (i % 4));
+      link.dead[710 + i] = kinds[i];
+      add_frames(710 + i, 3);
+    end
+    wait_drained(4000, "fatal rejects");
+    add_frames(711, 2);
+    wait_drained(4000, "failed target");
+
+    // Restore a failed target
+    link.dead.delete(650);
+    csr_write_reg(REG_TSTATE + 16'(2 * 650), 32'h0300_0000);
+    add_frames(650, 3);
+    wait_drained(4000, "restored target");
+    wait_idle(2000);
+
+    // Rate written while the OPEN is outstanding, then RETRY
+    write_target(760, 64'h5000_0000_0000_0760, 16'h0010, 8'h02, 4'h8, 1'b0);
+    target_mask[760] = 4'b0100;
+    link.held[760] = 1'b1;
+    add_frames(760, 2);
+    start = core_cycle;
+    while (!(model.target[8] == 760 && model.state[8] == PHY_OPEN_PENDING) && core_cycle - start < 2000)
+      @(posedge core_clk);
+    csr_write_reg(REG_TSTATE + 16'(2 * 760), 32'h0B03_0100);
+    link.answer_now(8, 8'h20);
+    wait_core(20);
+    csr_read_reg(REG_TSTATE + 16'(2 * 760 + 1), data);
+    if (!data[0] || data[9:6] != 4'b0100)
+      error($sformatf("TSTATE_B of a target in backoff reads %h", data));
+    csr_expect(REG_TSTATE + 16'(2 * 760), 32'h0B03_0140, 32'h1FFF_FFFF, "target state after a write and RETRY");
+    link.held.delete(760);
+
+    // Pathway blocked count and wait time saturate
+    write_target(761, 64'h5000_0000_0000_0761, 16'h7FF0, 8'hFE, 4'h9, 1'b0);
+    target_mask[761] = 4'b1000;
+    link.held[761] = 1'b1;
+    add_frames(761, 1);
+    start = core_cycle;
+    while (!(model.target[12] == 761 && model.state[12] == PHY_OPEN_PENDING) && core_cycle - start < 2000)
+      @(posedge core_clk);
+    link.answer_now(12, 8'h20);
+    while (!(model.target[12] == 761 && model.state[12] == PHY_OPEN_PENDING) && core_cycle - start < 12000)
+      @(posedge core_clk);
+    link.answer_now(12, 8'h21);
+    while (!(model.target[12] == 761 && model.state[12] == PHY_OPEN_PENDING) && core_cycle - start < 24000)
+      @(posedge core_clk);
+    link.answer_now(12, 8'h21);
+    while (!(model.target[12] == 761 && model.state[12] == PHY_OPEN_PENDING) && core_cycle - start < 36000)
+      @(posedge core_clk);
+    link.held.delete(761);
+    link.answer_now(12, 8'h10);
+    wait_drained(20000, "saturating target state");
+    wait_idle(2000);
+    csr_expect(REG_TSTATE + 16'(2 * 761), 32'h0900_0000, 32'h1FFF_FFFF, "target state cleared by OPEN_ACCEPT");
+    check_rest("after rejects");
+  endtask
+
+  // Run 9: 1,024 targets in backoff at once
+  task automatic test_backoff();
+    longint start;
+    int targets[$];
+    bit [31:0] data;
+    int t;
+    startup(16'hFFFF);
+    configure(16'd64, 20'd8000, 24'h004011);
+    for (int i = 0; i < 1024; i++)
+      targets.push_back(2 * i + (i / 64) % 2);
+    prepare_list(targets);
+    link.reject_all_kind = REJ_RETRY;
+    for (int i = 0; i < 1024; i++)
+      add_frame(2 * i + (i / 64) % 2);
+    start = core_cycle;
+    while (model.backoff_count < 1024 && core_cycle - start < 12000)
+      @(posedge core_clk);
+    $display("[%0d] %0d targets in backoff at once (peak %0d)", core_cycle, model.backoff_count, model.backoff_peak);
+    if (model.backoff_count < 1024)
+      error($sformatf("only %0d targets in backoff at once", model.backoff_count));
+    wait_core(2000);
+    link.reject_all_kind = -1;
+    link.retry_percent = 2;
+    link.pathway_percent = 2;
+    wait_drained(40000, "targets back from backoff");
+    if (model.outstanding > 0) begin
+      for (int i = 0; i < TARGETS; i++)
+        if (model.queued(i) > 0) begin
+          csr_read_reg(REG_TSTATE + 16'(2 * i + 1), data);
+          $display("[%0d] target %0d stranded: TSTATE_B %h (in backoff %0b, expiry %0d)", core_cycle, i, data,
+                   data[0], data[5:1]);
+        end
+      link.reject_all_kind = REJ_RETRY;
+      target_mask[1] = 4'b0001;
+      add_frame(1);
+      start = core_cycle;
+      while (!model.in_backoff[1] && core_cycle - start < 3000)
+        @(posedge core_clk);
+      link.reject_all_kind = -1;
+      csr_read_reg(REG_TSTATE + 16'(2 * 1 + 1), data);
+      $display("[%0d] fresh RETRY: TSTATE_B %h, expiry %0d", core_cycle, data, data[5:1]);
+      t = model.oldest_frame_target();
+      for (int i = 0; i < 3; i++) begin
+        csr_read_reg(REG_TSTATE + 16'(2 * t + 1), data);
+        $display("[%0d] target %0d stranded: TSTATE_B %h (in backoff %0b, expiry %0d, ports %b)", core_cycle, t,
+                 data, data[0], data[5:1], data[9:6]);
+        wait_core(3000);
+      end
+    end
+    quiet_link();
+    wait_idle(3000);
+    check_rest("after backoff");
+  endtask
+
+  // Run 10: close conditions
+  task automatic test_close();
+    bit [31:0] data;
+    longint start;
+    int phy;
+    startup(16'hFFFF);
+    configure(16'd100, 20'd300, 24'h004011);
+    prepare_targets(900, 5, 1);
+    prepare_targets(920, 31, 1);
+
+    // Empty queue, close after, hold
+    target_mask[900] = 4'b0001;
+    add_frames(900, 3);
+    wait_drained(2000, "empty queue close");
+    target_mask[901] = 4'b0010;
+    add_frame(901);
+    add_frame(901, 1'b1, 1'b0);
+    add_frames(901, 3);
+    wait_drained(2000, "close after");
+    if (model.target_opened[901] != 2)
+      error($sformatf("close-after target opened %0d times, expected 2", model.target_opened[901]));
+
+    // Hold, then an append on the same connection, then inactivity
+    csr_write_reg(REG_INACT_TIME, 32'd2000);
+    target_mask[902] = 4'b0100;
+    add_frame(902, 1'b0, 1'b1);
+    wait_drained(2000, "hold");
+    wait_core(40);
+    csr_read_reg(REG_PHY_STATUS + 16'd8, data);
+    if (!data[0] || data[11:1] != 11'd902)
+      error($sformatf("PHY_STATUS[8] reads %h while it holds target 902", data));
+    add_frame(902, 1'b0, 1'b1);
+    wait_drained(2000, "append to a held connection");
+    if (model.target_opened[902] != 1)
+      error($sformatf("held target opened %0d times, expected 1", model.target_opened[902]));
+    csr_write_reg(REG_INACT_TIME, 32'd100);
+    for (int i = 0; i < 6; i++) begin
+      link.inject(8, 8'h50);
+      wait_core(60);
+    end
+    wait_idle(2000);
+
+    // Maximum connect time
+    target_mask[903] = 4'b1000;
+    for (int i = 0; i < 40; i++) begin
+      add_frame(903, 1'b0, 1'b1);
+      wait_core(20);
+    end
+    wait_drained(4000, "maximum connect time");
+    wait_idle(2000);
+    if (model.close_reason[3] == 0)
+      error("no close at the maximum connect time");
+
+    // CLOSED and BREAK from the link, and PHY_STATUS down
+    configure(16'd100, 20'd20000, 24'h004011);
+    disp_ready_percent = 15;
+    target_mask[904] = 4'b0001;
+    add_frames(904, 120);
+    wait_source_empty(400);
+    for (int kind = 0; kind < 3; kind++) begin
+      phy = -1;
+      start = core_cycle;
+      while (phy < 0 && core_cycle - start < 3000) begin
+        @(posedge core_clk);
+        for (int p = 0; p < 4; p++)
+          if (model.state[p] == PHY_OPEN && model.target[p] == 904 && core_cycle - model.accept_cycle[p] > 30)
+            phy = p;
+      end
+      if (phy < 0) begin
+        error("no open connection to close from the link");
+        break;
+      end
+      link.clear_phy(phy);
+      link.inject(phy, kind == 0 ? 8'h30 : kind == 1 ? 8'h40 : 8'h60);
+      wait_core(20);
+    end
+    wait_core(100);
+    csr_read_reg(REG_STATUS, data);
+    $display("[%0d] phy ready flags %b after PHY_STATUS down", core_cycle, data[17:2]);
+    disp_ready_percent = 100;
+    wait_drained(4000, "link-side close");
+    wait_idle(2000);
+    phys_up(16'h000F);
+    for (int p = 0; p < 4; p++)
+      link.up[p] = 1'b1;
+    wait_core(50);
+    csr_read_reg(REG_STATUS, data, 1'b1);
+    if (model.link_closes < 3)
+      error($sformatf("only %0d connections closed by the link", model.link_closes));
+
+    // Backpressure on the dispatch bus during connections
+    disp_ready_percent = 30;
+    for (int i = 0; i < 200; i++)
+      add_frame(920 + $urandom_range(30, 0), $urandom_range(9, 0) == 0, $urandom_range(9, 0) == 0);
+    wait_drained(8000, "backpressure");
+    disp_ready_percent = 100;
+    wait_idle(2000);
+    model.summary();
+    if (model.close_reason[0] == 0 || model.close_reason[1] == 0 || model.close_reason[2] == 0)
+      error("a close condition was not reached");
+    check_rest("after close conditions");
+  endtask
+
+  // Run selection and watchdog
+  initial begin
+    int limit_us;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace=%d", trace_phy));
+    void'($value$plusargs("max_errors=%d", model.max_errors));
+    void'($urandom(seed));
+    for (int t = 0; t < TARGETS; t++) begin
+      target_mask[t] = 4'(((t * 7 + (t >> 4)) % 15) + 1);
+      target_used[t] = 1'b0;
+    end
+    for (int p = 0; p < PHYS; p++) begin
+      a2d_start[p] = 0;
+    end
+    limit_us = 150;
+    void'($value$plusargs("limit_us=%d", limit_us));
+    $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
+    fork
+      begin
+        #(limit_us * 1000.0);
+        $display("watchdog: %s still running after %0d us of simulated time", test_name, limit_us);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    case (test_name)
+      "workload": test_workload();
+      "core_reset": test_core_reset();
+      "link_reset": test_link_reset();
+      "reg_reset": test_reg_reset();
+      "reset_sweep": test_reset_sweep();
+      "exhaust": test_exhaust();
+      "arbiter": test_arbiter();
+      "reject": test_reject();
+      "backoff": test_backoff();
+      "close": test_close();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    if (model.outstanding != 0 || source.size() != 0)
+      error($sformatf("run ends with %0d frames queued and %0d not accepted", model.outstanding, source.size()));
+    model.summary();
+    $display("link model: %0d OPEN seen, %0d accepted, %0d rejected; %0d register accesses lost to resets",
+             link.opens_seen, link.accepts_sent, link.rejects_sent, csr_lost);
+    $display("%s: %0d core cycles, %0d frames on the dispatch bus", test_name, core_cycle, frames_seen);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (model.errors > 0) begin
+      $display("%0d errors", model.errors);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,241 @@
+// Link layer model for sixteen phys
+
+`timescale 1ns/1ps
+
+package link_model_pkg;
+
+  localparam int PHYS = 16;
+
+  typedef enum int {
+    LINK_IDLE,
+    LINK_OPEN_PENDING,
+    LINK_OPEN,
+    LINK_CLOSING
+  } link_state_e;
+
+  typedef struct {
+    longint due;
+    bit [7:0] code;
+  } pending_t;
+
+  class link_layer;
+
+    longint cycle;
+
+    // Per-phy state
+    link_state_e state[PHYS];
+    int target[PHYS];
+    longint answer_due[PHYS];
+    bit up[PHYS];
+    pending_t pending[PHYS][$];
+
+    // Policy
+    int delay_min = 1;
+    int delay_max = 3;
+    int accept_percent = 100;
+    int retry_percent = 0;
+    int pathway_percent = 0;
+    int other_retry_percent = 0;
+    int activity_permille = 0;
+    int close_permille = 0;
+    int break_permille = 0;
+    int close_break_percent = 0;
+    bit quiet = 0;
+    bit status_after_cancel = 1;
+    int dead[int];
+    bit held[int];
+    int reject_all_kind = -1;
+    bit [3:0] gang = 4'b0000;
+    bit [3:0] gang_kind = 4'd0;
+    bit [3:0] close_at_accept = 4'b0000;
+
+    // Statistics
+    int opens_seen;
+    int accepts_sent;
+    int rejects_sent;
+    int gang_rounds;
+
+    function new();
+      cycle = 0;
+      opens_seen = 0;
+      accepts_sent = 0;
+      rejects_sent = 0;
+      gang_rounds = 0;
+      for (int p = 0; p < PHYS; p++) begin
+        state[p] = LINK_IDLE;
+        target[p] = -1;
+        up[p] = 0;
+        answer_due[p] = 0;
+      end
+    endfunction
+
+    function int delay();
+      return $urandom_range(delay_max, delay_min);
+    endfunction
+
+    function void push(int p, bit [7:0] code, int wait_cycles);
+      pending_t item;
+      item.due = cycle + wait_cycles;
+      item.code = code;
+      pending[p].push_back(item);
+    endfunction
+
+    function void clear_phy(int p);
+      state[p] = LINK_IDLE;
+      target[p] = -1;
+      pending[p].delete();
+    endfunction
+
+    function void reset_all();
+      for (int p = 0; p < PHYS; p++) begin
+        clear_phy(p);
+        up[p] = 0;
+      end
+    endfunction
+
+    // Take a command from the bus
+    function void command(logic [127:0] data);
+      bit [1:0] opcode;
+      int p;
+      opcode = data[109:108];
+      if (!$onehot(data[125:110]))
+        return;
+      p = $clog2(data[125:110]);
+      case (opcode)
+        2'b01: begin
+          opens_seen++;
+          state[p] = LINK_OPEN_PENDING;
+          target[p] = data[107:97];
+          answer_due[p] = cycle + delay();
+          if (!up[p]) begin
+            state[p] = LINK_IDLE;
+            push(p, 8'h40, 1);
+          end
+        end
+        2'b10: begin
+          if (state[p] == LINK_OPEN) begin
+            state[p] = LINK_CLOSING;
+            if ($urandom_range(99, 0) < close_break_percent)
+              push(p, 8'h40, delay());
+            else
+              push(p, 8'h30, delay());
+          end
+        end
+        2'b11: begin
+          clear_phy(p);
+          push(p, 8'h30, delay());
+          if (status_after_cancel && up[p])
+            push(p, 8'h61, 1);
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // Choose the answer to an OPEN
+    function bit [7:0] open_answer(int p);
+      int t;
+      int roll;
+      t = target[p];
+      if (dead.exists(t))
+        return {4'h2, 4'(dead[t])};
+      if (reject_all_kind >= 0)
+        return {4'h2, 4'(reject_all_kind)};
+      roll = $urandom_range(99, 0);
+      if (roll < retry_percent)
+        return 8'h20;
+      roll -= retry_percent;
+      if (roll < pathway_percent)
+        return 8'h21;
+      roll -= pathway_percent;
+      if (roll < other_retry_percent)
+        return ($urandom_range(1, 0) == 0) ? 8'h27 : 8'h29;
+      return 8'h10;
+    endfunction
+
+    function void answer(int p, bit [7:0] code);
+      if (code[7:4] == 4'h1) begin
+        state[p] = LINK_OPEN;
+        accepts_sent++;
+        if (close_at_accept[p / 4]) begin
+          push(p, code, 0);
+          push(p, 8'h30, 1);
+          state[p] = LINK_IDLE;
+          return;
+        end
+      end else begin
+        state[p] = LINK_IDLE;
+        rejects_sent++;
+      end
+      push(p, code, 0);
+    endfunction
+
+    // Answer every phy of a port at once
+    function void gang_step();
+      bit all;
+      for (int port = 0; port < 4; port++) begin
+        if (!gang[port])
+          continue;
+        all = 1;
+        for (int p = 4 * port; p < 4 * port + 4; p++)
+          if (state[p] != LINK_OPEN_PENDING || pending[p].size() != 0)
+            all = 0;
+        if (all) begin
+          gang_rounds++;
+          for (int p = 4 * port; p < 4 * port + 4; p++)
+            answer(p, {4'h2, gang_kind});
+        end
+      end
+    endfunction
+
+    // Drive one link cycle
+    function logic [127:0] step(longint link_cycle);
+      logic [127:0] events;
+      cycle = link_cycle;
+      events = '0;
+      gang_step();
+      for (int p = 0; p < PHYS; p++) begin
+        if (state[p] == LINK_OPEN_PENDING && !gang[p / 4] && cycle >= answer_due[p] && !held.exists(target[p]))
+          answer(p, open_answer(p));
+        if (quiet)
+          continue;
+        if (pending[p].size() > 0) begin
+          if (pending[p][0].due <= cycle) begin
+            events[8 * p +: 8] = pending[p][0].code;
+            void'(pending[p].pop_front());
+          end
+        end else if (state[p] == LINK_OPEN) begin
+          if ($urandom_range(999, 0) < close_permille) begin
+            events[8 * p +: 8] = 8'h30;
+            state[p] = LINK_IDLE;
+          end else if ($urandom_range(999, 0) < break_permille) begin
+            events[8 * p +: 8] = 8'h40;
+            state[p] = LINK_IDLE;
+          end else if ($urandom_range(999, 0) < activity_permille) begin
+            events[8 * p +: 8] = 8'h50;
+          end
+        end
+      end
+      return events;
+    endfunction
+
+    // Send an event ahead of anything queued
+    function void inject(int p, bit [7:0] code);
+      pending_t item;
+      if (code[7:4] == 4'h6) begin
+        up[p] = code[0];
+        if (!code[0])
+          clear_phy(p);
+      end
+      item.due = 0;
+      item.code = code;
+      pending[p].push_front(item);
+    endfunction
+
+    // Answer a held OPEN now
+    function void answer_now(int p, bit [7:0] code);
+      answer(p, code);
+    endfunction
+
+  endclass
+
+endpackage
