@@ -18,15 +18,27 @@ lef = ["build/platform/asap7/lef/asap7_tech_1x_201209.lef",
 # corners on the restricted cell list
 [[corner]]
 name = "SS"
-lib = ["build/platform/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*"]
+lib = ["build/platform/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_SS_nldm_211120.lib.gz",
+       "build/platform/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_SS_nldm_211120.lib.gz",
+       "build/platform/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_SS_nldm_211120.lib.gz",
+       "build/platform/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz",
+       "build/platform/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib"]
 
 [[corner]]
 name = "TT"
-lib = ["build/platform/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*"]
+lib = ["build/platform/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_TT_nldm_211120.lib.gz",
+       "build/platform/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_TT_nldm_211120.lib.gz",
+       "build/platform/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_TT_nldm_211120.lib.gz",
+       "build/platform/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_TT_nldm_220122.lib.gz",
+       "build/platform/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib"]
 
 [[corner]]
 name = "FF"
-lib = ["build/platform/asap7/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2*.lib*"]
+lib = ["build/platform/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz",
+       "build/platform/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_FF_nldm_211120.lib.gz",
+       "build/platform/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_FF_nldm_211120.lib.gz",
+       "build/platform/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_FF_nldm_220122.lib.gz",
+       "build/platform/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib"]
 
 # ports the specification leaves to the project
 [[timing.port]]
