@@ -21,7 +21,7 @@ lint:
 # Documents render without warnings
 docs:
 	@echo "== docs: reStructuredText"
-	for doc in doc/*.rst; do python3 -m docutils --halt=warning $$doc /dev/null || exit 1; done
+	for doc in doc/*.rst runs/*.rst; do python3 -m docutils --halt=warning $$doc /dev/null || exit 1; done
 
 # Function: testbench on the RTL
 function:

@@ -1,0 +1,20 @@
+====
+Runs
+====
+
+Each row is one flow run. Setup slack is at SS with 5% derate and 30 ps uncertainty, hold at FF.
+Before the clock tree the clocks are ideal, so hold figures there are not meaningful. Area is the
+standard-cell area without taps and fill; macros add 20,273 um2.
+
+======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
+run     commit                      stage        WNS (ps)    TNS (ps)    hold      overflow   DRC    cells       area
+======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
+P1      RTL before ``005970d``      placement    -31.4       -2,388.9    -12.2     not run    n/a    66,772      9,256
+P2      ``6bbb025``                 placement    +12.1       0           not run   not run    n/a    69,517      9,326
+======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
+
+Records
+=======
+
+* P1: first placement of the full RTL
+* P2: placement from a clean checkout
