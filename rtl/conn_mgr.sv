@@ -319,7 +319,10 @@ module conn_mgr #(
       dispatch_enable <= (state_next == CONNECTED) | (state_next == FLUSH);
 
       // Require a CANCEL after every link reset
+      // An OPEN that ends unanswered can still be accepted once the link is up again, so it also owes a CANCEL.
       if (link_reset) begin
+        need_cancel <= 1'b1;
+      end else if ((state == OPEN_WAIT) & event_ended) begin
         need_cancel <= 1'b1;
       end else if ((state == CANCEL) & cmd_ack) begin
         need_cancel <= 1'b0;

@@ -198,6 +198,7 @@ module conn_sched #(
   logic                             summary_clear_valid;
   logic [6:0]                       summary_clear_row;
   logic [3:0]                       summary_clear_ports;
+  logic [3:0]                       pick_pending;
   logic [3:0]                       pick_valid;
   logic [3:0][10:0]                 pick_target;
   logic [3:0][3:0]                  pick_empty_ports;
@@ -296,6 +297,7 @@ module conn_sched #(
     .summary_clear_valid  (summary_clear_valid),
     .summary_clear_row    (summary_clear_row),
     .summary_clear_ports  (summary_clear_ports),
+    .pick_pending         (pick_pending),
     .pick_valid           (pick_valid),
     .pick_target          (pick_target),
     .pick_empty_ports     (pick_empty_ports),
@@ -400,6 +402,7 @@ module conn_sched #(
       .summary_clear_valid (summary_clear_valid),
       .summary_clear_row   (summary_clear_row),
       .summary_clear_ports (summary_clear_ports),
+      .pick_pending        (pick_pending[p]),
       .pick_valid          (pick_valid[p]),
       .pick_target         (pick_target[p]),
       .pick_empty_ports    (pick_empty_ports[p]),

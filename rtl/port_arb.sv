@@ -19,6 +19,7 @@ module port_arb #(
   input  logic        summary_clear_valid,
   input  logic [6:0]  summary_clear_row,
   input  logic [3:0]  summary_clear_ports,
+  output logic        pick_pending,
   output logic        pick_valid,
   output logic [10:0] pick_target,
   output logic [3:0]  pick_empty_ports,
@@ -31,12 +32,14 @@ module port_arb #(
   localparam logic [1:0] PHASE_PICK = 2'(PORT + 3);
 
   logic [127:0] summary_q;
-  logic [7:0]   group_q;
+  logic [127:0] summary_view;
+  logic [7:0]   group_any;
   logic [6:0]   pointer_row_q;
   logic [3:0]   pointer_bit_q;
   logic         search_found_q;
   logic [6:0]   search_row_q;
   logic         candidate_valid_q;
+  logic         miss_q;
   logic [3:0]   candidate_bit_q;
   logic [63:0]  view_q;
 
@@ -47,7 +50,7 @@ module port_arb #(
   logic [3:0]  own_index;
 
   assign pointer_group = pointer_row_q[6:4];
-  assign own_bits = summary_q[pointer_group*16 +: 16] & (16'hFFFF << pointer_row_q[3:0]);
+  assign own_bits = summary_view[pointer_group*16 +: 16] & (16'hFFFF << pointer_row_q[3:0]);
 
   find_first #(.WIDTH(16)) u_own (
     .request (own_bits),
@@ -63,7 +66,14 @@ module port_arb #(
   logic        later_bit_found;
   logic [3:0]  later_index;
 
-  assign later_groups = group_q & 8'(8'hFE << pointer_group);
+  // Mark the summary groups that hold a set bit
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |summary_view[g*16 +: 16];
+    end
+  end
+
+  assign later_groups = group_any & 8'(8'hFE << pointer_group);
 
   find_first #(.WIDTH(8)) u_later_group (
     .request (later_groups),
@@ -71,7 +81,7 @@ module port_arb #(
     .index   (later_group)
   );
 
-  assign later_bits = summary_q[later_group*16 +: 16];
+  assign later_bits = summary_view[later_group*16 +: 16];
 
   find_first #(.WIDTH(16)) u_later_bit (
     .request (later_bits),
@@ -87,12 +97,12 @@ module port_arb #(
   logic [3:0]  wrap_index;
 
   find_first #(.WIDTH(8)) u_wrap_group (
-    .request (group_q),
+    .request (group_any),
     .found   (wrap_found),
     .index   (wrap_group)
   );
 
-  assign wrap_bits = summary_q[wrap_group*16 +: 16];
+  assign wrap_bits = summary_view[wrap_group*16 +: 16];
 
   find_first #(.WIDTH(16)) u_wrap_bit (
     .request (wrap_bits),
@@ -145,6 +155,7 @@ module port_arb #(
   logic        more_above;
 
   assign pick_phase = (phase == PHASE_PICK) & candidate_valid_q;
+  assign pick_pending = pick_phase;
 
   always_comb begin
     view = view_q;
@@ -177,15 +188,17 @@ module port_arb #(
   assign read_valid = (phase == PHASE_READ) & search_found_q;
   assign read_row = search_row_q;
 
-  // Update the summary, a set wins over a clear
+  // Apply the registered summary changes of the decision stage for the search, then the clear
+  // of a row that this port found empty. A set wins over a clear.
   logic [127:0] set_bits;
   logic [127:0] clear_bits;
+  logic [127:0] empty_bits;
   logic [127:0] summary_next;
-  logic [7:0]   group_next;
 
   always_comb begin
     set_bits = '0;
     clear_bits = '0;
+    empty_bits = '0;
     if (summary_set_valid && summary_set_ports[PORT]) begin
       set_bits[summary_set_row] = 1'b1;
     end
@@ -193,25 +206,22 @@ module port_arb #(
       clear_bits[summary_clear_row] = 1'b1;
     end
     if (scan_empty) begin
-      clear_bits[search_row_q] = 1'b1;
+      empty_bits[search_row_q] = 1'b1;
     end
-    summary_next = (summary_q & ~clear_bits) | set_bits;
-    for (int g = 0; g < 8; g++) begin
-      group_next[g] = |summary_next[g*16 +: 16];
-    end
+    summary_view = (summary_q & ~clear_bits) | set_bits;
+    summary_next = (summary_view & ~empty_bits) | set_bits;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       summary_q <= '0;
-      group_q <= '0;
       pointer_row_q <= 7'(PORT * 32);
       pointer_bit_q <= '0;
       search_found_q <= 1'b0;
       candidate_valid_q <= 1'b0;
+      miss_q <= 1'b0;
     end else begin
       summary_q <= summary_next;
-      group_q <= group_next;
 
       // Search
       if (phase == PHASE_SEARCH) begin
@@ -221,12 +231,15 @@ module port_arb #(
       // Scan
       if (phase == PHASE_SCAN) begin
         candidate_valid_q <= scan_phase & scan_found;
+        miss_q <= scan_miss;
       end else if (phase == PHASE_PICK) begin
         candidate_valid_q <= 1'b0;
+        miss_q <= 1'b0;
       end
 
-      // Move the pointer after a miss or a grant
-      if (scan_miss) begin
+      // Move the pointer after a miss or a grant, both in the pick phase. The search phase
+      // that follows is the first to use the pointer.
+      if (miss_q) begin
         pointer_row_q <= search_row_q + 7'd1;
         pointer_bit_q <= 4'd0;
       end else if (pick_grant && more_above) begin
@@ -250,11 +263,20 @@ module port_arb #(
     end
   end
 
-  // Check the grant and its summary clear
+  // Check the grant and its summary clear, which arrives one cycle later
+  logic       emptied_q;
+  logic [6:0] emptied_row_q;
+
+  always_ff @(posedge clk) begin
+    emptied_q <= ~reset & pick_grant & pick_empty_ports[PORT];
+    emptied_row_q <= search_row_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(pick_grant && !pick_valid));
-      assert (!(pick_grant && pick_empty_ports[PORT] && !(summary_clear_valid && summary_clear_row == search_row_q && summary_clear_ports[PORT])));
+      assert (!(miss_q && candidate_valid_q));
+      assert (!(emptied_q && !(summary_clear_valid && summary_clear_row == emptied_row_q && summary_clear_ports[PORT])));
     end
   end
 

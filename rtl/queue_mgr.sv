@@ -68,6 +68,7 @@ module queue_mgr #(
   output logic                        summary_clear_valid,
   output logic [6:0]                  summary_clear_row,
   output logic [3:0]                  summary_clear_ports,
+  input  logic [3:0]                  pick_pending,
   input  logic [3:0]                  pick_valid,
   input  logic [3:0][10:0]            pick_target,
   input  logic [3:0][3:0]             pick_empty_ports,
@@ -183,7 +184,29 @@ module queue_mgr #(
   assign release_free = free_valid | eoq_valid;
   assign release_free_index = free_valid ? free_index : eoq_index;
 
-  // Decode both bitmap ports as group and column selects
+  // Register both bitmap updates and apply them one cycle later, which keeps the dispatch
+  // arbiter out of the bitmap's input cone. The candidate search masks the pending allocation.
+  logic                   alloc_taken_q;
+  logic [INDEX_WIDTH-1:0] alloc_taken_index_q;
+  logic                   release_taken_q;
+  logic [INDEX_WIDTH-1:0] release_taken_index_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      alloc_taken_q <= 1'b0;
+      release_taken_q <= 1'b0;
+    end else begin
+      alloc_taken_q <= alloc_accept;
+      release_taken_q <= release_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_taken_index_q <= alloc_index;
+    release_taken_index_q <= release_free_index;
+  end
+
+  // Decode both bitmap ports as group and column selects, and set every bit at reset
   logic [GROUPS-1:0] alloc_group;
   logic [15:0]       alloc_column;
   logic [GROUPS-1:0] release_group;
@@ -191,12 +214,12 @@ module queue_mgr #(
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      alloc_group[g] = alloc_accept & (alloc_index[INDEX_WIDTH-1:4] == (INDEX_WIDTH-4)'(g));
-      release_group[g] = release_free & (release_free_index[INDEX_WIDTH-1:4] == (INDEX_WIDTH-4)'(g));
+      alloc_group[g] = ~reset & alloc_taken_q & (alloc_taken_index_q[INDEX_WIDTH-1:4] == (INDEX_WIDTH-4)'(g));
+      release_group[g] = reset | (release_taken_q & (release_taken_index_q[INDEX_WIDTH-1:4] == (INDEX_WIDTH-4)'(g)));
     end
     for (int c = 0; c < 16; c++) begin
-      alloc_column[c] = alloc_index[3:0] == 4'(c);
-      release_column[c] = release_free_index[3:0] == 4'(c);
+      alloc_column[c] = alloc_taken_index_q[3:0] == 4'(c);
+      release_column[c] = reset | (release_taken_index_q[3:0] == 4'(c));
     end
     for (int g = 0; g < GROUPS; g++) begin
       for (int c = 0; c < 16; c++) begin
@@ -207,15 +230,24 @@ module queue_mgr #(
   end
 
   always_ff @(posedge clk) begin
+    free_q <= free_next;
+    group_free_q <= group_free_next;
+  end
+
+  // Count an allocation at once and a release with its bitmap update. Prepare both counts, so
+  // that the allocation only selects one.
+  logic [10:0] count_kept;
+  logic [10:0] count_taken;
+
+  assign count_kept = free_count_q + {10'd0, release_taken_q};
+  assign count_taken = count_kept - 11'd1;
+
+  always_ff @(posedge clk) begin
     if (reset) begin
-      free_q <= '1;
-      group_free_q <= '1;
       free_count_q <= 11'(POOL_DEPTH);
       alloc_recent_q <= '0;
     end else begin
-      free_q <= free_next;
-      group_free_q <= group_free_next;
-      free_count_q <= free_count_q + {10'd0, release_free} - {10'd0, alloc_accept};
+      free_count_q <= alloc_accept ? count_taken : count_kept;
       alloc_recent_q <= alloc_bank;
     end
   end
@@ -226,6 +258,8 @@ module queue_mgr #(
       logic        group_found;
       logic [3:0]  group_index;
       logic [15:0] group_bits;
+      logic        pending_hit;
+      logic [15:0] pending_mask;
       logic        bit_found;
       logic [3:0]  bit_index;
 
@@ -235,7 +269,10 @@ module queue_mgr #(
         .index   (group_index)
       );
 
-      assign group_bits = free_q[b*256 + int'(group_index)*16 +: 16];
+      // Hide the allocation that the bitmap has not taken yet
+      assign pending_hit = alloc_taken_q & (alloc_taken_index_q[INDEX_WIDTH-1:4] == {BANK_WIDTH'(b), group_index});
+      assign pending_mask = pending_hit ? (16'd1 << alloc_taken_index_q[3:0]) : 16'd0;
+      assign group_bits = free_q[b*256 + int'(group_index)*16 +: 16] & ~pending_mask;
 
       find_first #(.WIDTH(16)) u_bit (
         .request (group_bits),
@@ -247,7 +284,7 @@ module queue_mgr #(
         if (reset) begin
           candidate_valid_q[b] <= 1'b0;
         end else begin
-          candidate_valid_q[b] <= group_found;
+          candidate_valid_q[b] <= group_found & bit_found;
         end
       end
 
@@ -348,6 +385,12 @@ module queue_mgr #(
   );
 
   assign grant = candidate_pick & ~|pick_held_hit & idle_found & ~init_busy_q;
+
+  // Reserve the eligibility write port for a pick that may be granted, so that the other
+  // changes of the cycle need not wait for the validation
+  logic grant_possible;
+
+  assign grant_possible = pick_pending[pick_port] & idle_found & ~init_busy_q;
   assign grant_phy_new = {pick_port, idle_index};
 
   always_comb begin
@@ -370,8 +413,27 @@ module queue_mgr #(
   assign append_empty = ~e1_queued_q & ~append_held;
   assign append_dry = ~e1_queued_q & append_held;
 
-  // Decide the append once it has an index and its resources are free
-  assign append_go = e1_valid_q & ~init_busy_q & ~(append_link & ~link_space[old_tail[INDEX_WIDTH-1:8]]) & ~(append_empty & grant);
+  // Decide the append once it has an index and its resources are free. An append to an empty
+  // queue whose eligibility set cannot be written in this cycle parks the set in a small queue
+  // instead of waiting, since grants can take the write port for many cycles in a row.
+  localparam int PARK_DEPTH = 4;
+
+  logic [2:0]                  park_count_q;
+  logic [1:0]                  park_write_pointer_q;
+  logic [1:0]                  park_read_pointer_q;
+  logic [PARK_DEPTH-1:0][14:0] park_entry_q;
+  logic                        park_valid;
+  logic                        park_full;
+  logic [10:0]                 park_target;
+  logic [3:0]                  park_ports;
+  logic                        park_push;
+  logic                        park_pop;
+
+  assign park_valid = park_count_q != 3'd0;
+  assign park_full = park_count_q == 3'(PARK_DEPTH);
+  assign {park_target, park_ports} = park_entry_q[park_read_pointer_q];
+
+  assign append_go = e1_valid_q & ~init_busy_q & ~(append_link & ~link_space[old_tail[INDEX_WIDTH-1:8]]) & ~(append_empty & park_full);
 
   // Take a release or a returned target in a cycle without an append
   assign side_free = ~append_go & ~init_busy_q;
@@ -379,9 +441,9 @@ module queue_mgr #(
   assign release_frames = ~context_empty[release_phy];
   assign release_head = context_head[release_phy];
   assign release_sets = (release_kind == 2'd0) & release_frames;
-  assign release_ready = side_free & ~(release_sets & grant);
+  assign release_ready = side_free & ~(release_sets & (grant_possible | park_valid));
   assign release_go = release_valid & release_ready;
-  assign elig_set_ready = side_free & ~grant & ~release_valid;
+  assign elig_set_ready = side_free & ~grant_possible & ~park_valid & ~release_valid;
   assign elig_set_go = elig_set_valid & elig_set_ready;
 
   // Resolve an end-of-queue report against the links decided since its read
@@ -413,7 +475,7 @@ module queue_mgr #(
   // E1 registers
   logic queued_lookup;
 
-  assign queued_lookup = queued_q[in_target] & ~(eoq_clear & (eoq_target == in_target));
+  assign queued_lookup = queued_view(in_target) & ~(eoq_clear & (eoq_target == in_target));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -444,26 +506,46 @@ module queue_mgr #(
     end
   end
 
-  // Queue-valid vector
-  logic [2047:0] queued_next;
-
+  // Register the queue-valid updates and apply them one cycle later, so that the decision
+  // stage's cone ends at two registers instead of 2,048 flops
   logic        queue_set;
-  logic [63:0] set_row;
-  logic [31:0] set_column;
-  logic [63:0] clear_row;
-  logic [31:0] clear_column;
+  logic        set_pending_q;
+  logic [10:0] set_pending_target_q;
+  logic        clear_pending_q;
+  logic [10:0] clear_pending_target_q;
 
   assign queue_set = append_go & ~e1_queued_q;
 
-  // Decode the set and the clear as row and column selects
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      set_pending_q <= 1'b0;
+      clear_pending_q <= 1'b0;
+    end else begin
+      set_pending_q <= queue_set;
+      clear_pending_q <= eoq_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    set_pending_target_q <= e1_target_q;
+    clear_pending_target_q <= eoq_target;
+  end
+
+  // Decode the set and the clear as row and column selects, and clear every bit at reset
+  logic [2047:0] queued_next;
+  logic [63:0]   set_row;
+  logic [31:0]   set_column;
+  logic [63:0]   clear_row;
+  logic [31:0]   clear_column;
+
   always_comb begin
     for (int r = 0; r < 64; r++) begin
-      set_row[r] = queue_set & (e1_target_q[10:5] == 6'(r));
-      clear_row[r] = eoq_clear & (eoq_target[10:5] == 6'(r));
+      set_row[r] = ~reset & set_pending_q & (set_pending_target_q[10:5] == 6'(r));
+      clear_row[r] = reset | (clear_pending_q & (clear_pending_target_q[10:5] == 6'(r)));
     end
     for (int c = 0; c < 32; c++) begin
-      set_column[c] = e1_target_q[4:0] == 5'(c);
-      clear_column[c] = eoq_target[4:0] == 5'(c);
+      set_column[c] = set_pending_target_q[4:0] == 5'(c);
+      clear_column[c] = reset | (clear_pending_target_q[4:0] == 5'(c));
     end
     for (int r = 0; r < 64; r++) begin
       for (int c = 0; c < 32; c++) begin
@@ -473,12 +555,17 @@ module queue_mgr #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      queued_q <= '0;
-    end else begin
-      queued_q <= queued_next;
-    end
+    queued_q <= queued_next;
   end
+
+  // Look a target up with the pending updates applied
+  function automatic logic queued_view(input logic [10:0] target);
+    logic set_hit;
+    logic clear_hit;
+    set_hit = set_pending_q & (set_pending_target_q == target);
+    clear_hit = clear_pending_q & (clear_pending_target_q == target);
+    return (queued_q[target] | set_hit) & ~clear_hit;
+  endfunction
 
   // Held-target table updates
   always_ff @(posedge clk) begin
@@ -540,6 +627,11 @@ module queue_mgr #(
       change_set = 1'b0;
       change_target = candidate_target;
       change_ports = 4'hF;
+    end else if (grant_possible) begin
+      change_valid = 1'b0;
+    end else if (park_valid) begin
+      change_target = park_target;
+      change_ports = park_ports;
     end else if (append_go && append_empty) begin
       change_target = e1_target_q;
       change_ports = e1_sideband_q[3:0];
@@ -551,13 +643,50 @@ module queue_mgr #(
     end
   end
 
-  // Announce summary sets and the clears of emptied rows at a grant
-  assign summary_set_valid = change_valid & change_set;
-  assign summary_set_row = change_target[10:4];
-  assign summary_set_ports = change_ports;
-  assign summary_clear_valid = grant;
-  assign summary_clear_row = candidate_target[10:4];
-  assign summary_clear_ports = candidate_empty;
+  // Park the eligibility sets that a grant or an earlier parked set keeps from the write port
+  assign park_push = append_go & append_empty & (grant_possible | park_valid);
+  assign park_pop = park_valid & ~grant_possible;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      park_count_q <= '0;
+      park_write_pointer_q <= '0;
+      park_read_pointer_q <= '0;
+    end else begin
+      park_count_q <= park_count_q + {2'd0, park_push} - {2'd0, park_pop};
+      if (park_push) begin
+        park_write_pointer_q <= park_write_pointer_q + 2'd1;
+      end
+      if (park_pop) begin
+        park_read_pointer_q <= park_read_pointer_q + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_push) begin
+      park_entry_q[park_write_pointer_q] <= {e1_target_q, e1_sideband_q[3:0]};
+    end
+  end
+
+  // Announce summary sets and the clears of emptied rows at a grant. Register them, so that the
+  // grant does not reach the summaries in its own cycle. The arbiters search with them applied.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      summary_set_valid <= 1'b0;
+      summary_clear_valid <= 1'b0;
+    end else begin
+      summary_set_valid <= change_valid & change_set;
+      summary_clear_valid <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    summary_set_row <= change_target[10:4];
+    summary_set_ports <= change_ports;
+    summary_clear_row <= candidate_target[10:4];
+    summary_clear_ports <= candidate_empty;
+  end
 
   // Eligibility write register and the write of the cycle before
   logic        write_valid_q;
@@ -759,17 +888,28 @@ module queue_mgr #(
       assert (!(append_go && append_link && free_q[old_tail]));
       assert (!(append_go && append_link && old_tail == e1_index_q));
       assert (!(append_go && append_empty && append_held));
-      assert (!(grant && !queued_q[candidate_target]));
+      assert (!(grant && !queued_view(candidate_target)));
       assert (!(eoq_valid && !held_valid_q[eoq_phy]));
-      assert (!(eoq_clear && !queued_q[eoq_target]));
+      assert (!(eoq_clear && !queued_view(eoq_target)));
       assert (!(match_now && match_last) && !(match_now && match_before) && !(match_last && match_before));
       assert (!(append_go && !e1_queued_q && eoq_clear && eoq_target == e1_target_q));
       assert (!(release_go && !held_valid_q[release_phy]));
-      assert (!(release_go && release_frames != queued_q[release_target]));
+      assert (!(release_go && release_frames != queued_view(release_target)));
       assert (!(release_go && eoq_valid && eoq_phy == release_phy));
-      assert (!(elig_set_go && !queued_q[elig_set_target]));
+      assert (!(elig_set_go && !queued_view(elig_set_target)));
       assert (!(grant && grant_count_q == 5'd16));
-      assert (!(release_free && !alloc_accept && free_count_q == 11'(POOL_DEPTH)));
+      assert (!(release_taken_q && !alloc_accept && free_count_q == 11'(POOL_DEPTH)));
+      assert (!(release_taken_q && free_q[release_taken_index_q]));
+      assert (!(alloc_accept && alloc_taken_q && alloc_index == alloc_taken_index_q));
+      assert (32'(free_count_q) == $countones(free_q) - 32'(alloc_taken_q));
+      assert (!(park_push && park_full));
+      assert (!(grant && !grant_possible));
+      assert (!(park_valid && !queued_view(park_target)));
+      for (int i = 0; i < PARK_DEPTH; i++) begin
+        if (3'(i) < park_count_q) begin
+          assert (!(grant && park_entry_q[2'(int'(park_read_pointer_q) + i)][14:4] == candidate_target));
+        end
+      end
       for (int q = 0; q < 16; q++) begin
         for (int r = q + 1; r < 16; r++) begin
           assert (!(held_valid_q[q] && held_valid_q[r] && held_target_q[q] == held_target_q[r]));

@@ -330,15 +330,20 @@ module retry (
     end
   end
 
-  // Backoff entry queue
+  // Backoff entry queue. Count a reservation one cycle late, which is safe because the release
+  // arbiter loads no other release in the cycle after a reservation.
+  logic reserve_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      reserve_q <= 1'b0;
       backoff_used <= 2'd0;
       fifo_count <= 2'd0;
       fifo_write_pointer <= 1'b0;
       fifo_read_pointer <= 1'b0;
     end else begin
-      backoff_used <= backoff_used + {1'b0, backoff_reserve} - {1'b0, issue_backoff};
+      reserve_q <= backoff_reserve;
+      backoff_used <= backoff_used + {1'b0, reserve_q} - {1'b0, issue_backoff};
       fifo_count <= fifo_count + {1'b0, backoff_valid} - {1'b0, issue_backoff};
       if (backoff_valid) begin
         fifo_write_pointer <= ~fifo_write_pointer;
@@ -378,6 +383,8 @@ module retry (
     if (!reset) begin
       a_backoff_space: assert (!(backoff_valid & (fifo_count == 2'd2) & ~issue_backoff));
       a_backoff_reserved: assert (backoff_used >= fifo_count);
+      a_reserve_apart: assert (!(backoff_reserve & reserve_q));
+      a_reserve_room: assert (!(reserve_q & (backoff_used == 2'd2) & ~issue_backoff));
       a_write_follows_read: assert (!(mem_write & ~write_phase));
       a_issue_after_write: assert (!(issue & op_valid & ~op_phase & ~op_read_only));
       a_return_free: assert (!(write_phase & (op_kind == OP_SWEEP) & elig_set_valid));

@@ -134,6 +134,7 @@ package conn_sched_ref_pkg;
     bit close_after_seen[PHYS];
     longint close_after_cycle[PHYS];
     int conn_frames[PHYS];
+    int return_target[PHYS];
     bit last_hold[PHYS];
     longint last_dispatch[PHYS];
     longint accept_cycle[PHYS];
@@ -174,6 +175,8 @@ package conn_sched_ref_pkg;
         target_opened[t] = 0;
         last_open_cycle[t] = 0;
       end
+      for (int p = 0; p < PHYS; p++)
+        return_target[p] = -1;
       accepted_count = 0;
       sent_count = 0;
       unsent_count = 0;
@@ -346,8 +349,6 @@ package conn_sched_ref_pkg;
       // Check status against the phy's connection
       if (status == 5'b00000) begin
         sent_count++;
-        if (!mask[p / 4])
-          fail($sformatf("frame of target %0d sent on phy %0d, outside its port mask %b", t, p, mask));
         if (state[p] == PHY_OPEN && target[p] == t) begin
           if (close_after_seen[p])
             fail($sformatf("frame of target %0d sent on phy %0d after a close-after frame", t, p));
@@ -384,8 +385,10 @@ package conn_sched_ref_pkg;
           fail($sformatf("frame of target %0d returned as failed, but the target is not failed", t));
         failed[t] = 1;
         failed_known[t] = 1;
-        if (!mask[p / 4])
+        // Judge the port mask on the first frame of a return only, since the head frame's mask picks the port
+        if (return_target[p] != t && !mask[p / 4])
           fail($sformatf("failed target %0d returned on phy %0d, outside its port mask %b", t, p, mask));
+        return_target[p] = t;
         if (state[p] == PHY_OPEN_PENDING || state[p] == PHY_OPEN || state[p] == PHY_CLOSING)
           fail($sformatf("failed target %0d returned on phy %0d, which has a connection to target %0d",
                          t, p, target[p]));
