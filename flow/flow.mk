@@ -21,7 +21,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	NUM_CORES=$(FLOW_THREADS) \
 	$(if $(FLOW_VERILOG),VERILOG_FILES="$(FLOW_VERILOG)")
 
-.PHONY: cells synth floorplan place flow-clean check_cells check_floorplan
+.PHONY: cells synth floorplan place cts route final views flow-clean check_cells check_floorplan
 
 # Restricted cell list
 cells: $(PLATFORM_COPY)/config.mk
@@ -39,6 +39,34 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" place
+
+cts: place
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" cts
+
+route: cts
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" route
+
+final: route
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
+
+# Hand-off views
+# The kit's extraction rules hold one RC corner, so both corners get the same parasitics.
+VIEWS ?= $(FLOW_ROOT)/build/views
+VIEW_CORNERS := slow fast
+
+views: final
+	mkdir -p $(VIEWS)
+	for mode in func shift; do \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
+			VIEW_JOB=sdc VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS) || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_JOB=model VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" VIEWS_DIR=$(VIEWS) || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/conn_sched.gds
+	for corner in $(VIEW_CORNERS); do cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/conn_sched_$$corner.spef; done
+	ls -l $(VIEWS)
 
 # Checks
 check_cells: cells
