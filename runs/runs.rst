@@ -11,6 +11,7 @@ run     commit                      stage        WNS (ps)    TNS (ps)    hold   
 ======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
 P1      RTL before ``005970d``      placement    -31.4       -2,388.9    -12.2     not run    n/a    66,772      9,256
 P2      ``6bbb025``                 placement    +12.1       0           not run   not run    n/a    69,517      9,326
+P3      ``33adad9``                 placement    -1.2        -1.9        -10.8     not run    n/a    64,199      8,924
 ======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
 
 Records
@@ -18,3 +19,4 @@ Records
 
 * P1: first placement of the full RTL
 * P2: placement from a clean checkout
+* P3: placement after the RTL timing fixes

@@ -5,15 +5,60 @@ frame descriptors for up to 2,048 targets, picks targets round robin for four wi
 on the phys of each port, streams each target's frames to the dispatch bus and closes the connection again.
 It is built flat in ASAP7 with a restricted cell list, at 825 MHz, with 20 SRAM macros.
 
-![placed block](runs/layout.png)
+![placed block](runs/place_p1.png)
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the runs named in the last column; the runs are recorded in `runs/`. Setup is at SS
+(0.63 V, 100 C) with 5% OCV and 30 ps uncertainty; clocks are ideal before the clock tree.
+
+| target | required | measured | run |
+|---|---|---|---|
+| clock | 825 MHz (1,212 ps) at SS | placed: WNS -1.2 ps, TNS -1.9 ps (ideal clocks); not yet routed | P3, commit `33adad9` |
+| size | about 50,000 instances after scan | 66,000 after scan (9,746 flops, 92 clock gates), 64,199 placed | P3 |
+| memories | 20 SRAM macros | 20: 4 + 8 `fakeram_256x64`, 4 `fakeram7_256x32`, 3 `fakeram7_2048x39`, 1 `fakeregfile_128x64` | P3 |
+| utilization | 56% at the floorplan | 56.0% (cells and macros over the core) | P3 |
+| outline | 1.2 to 1 | die 254.664 x 212.220 um, core 249.480 x 207.900 um | P3 |
+| banned cells | 0 | 0 (synthesized and placed netlists) | P3 |
+| SLVT share | at most 28% | 0.4% placed | P3 |
+| enqueue | one descriptor every 2 cycles | `enq_interval` 1.994 | bench, commit `0dfb4ab` |
+| dispatch | one per cycle | `disp_interval` 1.000 | bench |
+| pick | one decision per port every 4 cycles | `pick_interval` 3.567 | bench |
+| OPEN_ACCEPT to dispatch | at most 6 cycles | `accept_to_dispatch` 4 | bench |
+| hold at FF, IR drop, DRC, LVS | as the specification | not measured yet | |
 
 ## Status
 
-STATUS_TEXT
+Sign-off is not reached. `signoff run --only lock,design,bench` passes on commit `0dfb4ab`, with all
+ten testbench runs and the four throughput and latency goals met. The flow runs from the restricted cell
+list through synthesis, scan, floorplan and placement at 825 MHz, and the early sign-off run passes on the
+placed database. The clock tree, routing, GDS and hand-off view stages are scripted (`flow/flow.mk`:
+`cts`, `route`, `final`, `views`) and are being brought up; no routed database of the current RTL exists yet.
+
+Closed:
+- specification, interface and design review (19 cases, each with its fix and covering run) in `doc/`
+- two Murphi models (`make model`, about 2 min 20 s), each also shown failing with one fix removed
+- full RTL at `POOL_DEPTH` 1,024 and the self-checking testbench with its reference model
+- cell-list script and banned-cell check (seen failing on `tests/cases/banned_cells.v`)
+- constraints for `func` and `shift`, floorplan by query, pins by edge, power grid M1 to M9, scan by an own odb
+  script (32 chains of 44 to 332 flops, checked by `scripts/scan_shift.sh`, seen failing on a cut chain)
+- floorplan and scan check in CI (`scripts/check_floorplan.tcl`, seen failing on unconnected supply pins
+  and on a moved macro)
+- four-state reset simulation (`scripts/reset_x.sh`)
+
+Open (also in `signoff/pending` where the sign-off command judges them):
+- mutants: the harness's run of `test=arbiter` on the RTL as Yosys reads it measures 4.238 cycles per
+  decision where the bench measures 3.571. The run measures OPEN spacing, which picks up a one-cycle wait
+  of grant reads behind sweep writes on the target-state port, so the check depends on stimulus order.
+- size: 66,000 instances against about 50,000 planned. The queue manager holds 24,500 cells (9,000
+  planned) for the set and clear logic of its 3,072 bitmap and queue-valid flops. `POOL_DEPTH` stays at
+  1,024 because only that depth gives the 20 macros of the specification; 768 was not run.
+- clock tree, routing, GDS, full sign-off in both modes, hold at FF, IR drop, power, DRC, LVS, coverage,
+  hand-off views, RTL freeze and the frozen outline
+- `scripts/reset_x.sh` fails on the RTL as it stands, because Icarus cannot compile the three-dimensional
+  packed arrays of `rtl/dispatch.sv`
+- the testbench raises `reg_clk` to 2.53 ns while it writes the target-state table at the start of a run,
+  to keep runs short; the register port is otherwise run at its 20 ns
 
 ## Layout of the repository
 
