@@ -21,9 +21,20 @@ dispatch enable through the end-of-queue decision into the context load index::
     tns max -1.9
     Endpoint: u_queue/append_load_index[7]$_DFFE_PP_
 
-This is inside the 60 ps allowed at placement, and the tree and repair stages that
-follow in the same run take it up. Hold at FF with ideal clocks reads -10.8 ps and is
-repaired after the tree.
+This is inside the 60 ps allowed at placement. The same run went on through the clock
+tree, with the SRAM clock pins hung on the register tree, the SDC read again, setup
+repaired at SS and hold at FF with a 15 ps margin::
+
+    clock: registers core_clk slow  8994 pins latency min 356.0 mean 406.5 max 500.8 ps, spread 144.8 ps
+    clock: macros    core_clk slow    20 pins latency min 409.2 mean 457.3 max 513.1 ps, spread 103.9 ps
+    clock: worst clock pin slew 61.5 ps at u_reg_rst/u_sync/data_out$_SDFF_PP0_/CLK
+    worst slack max 0.11
+    worst slack min 9.25
+    tns max 0.00
+
+The slew figure is at SS; the 60 ps limit of sign-off applies at TT and was not measured
+here. The core clock's register spread of 145 ps at SS is wide, and the macros sit about
+50 ps later than the mean register, so the SRAM paths gain setup and lose hold.
 
 .. list-table:: Before and after the RTL fixes
    :header-rows: 1

@@ -12,6 +12,7 @@ run     commit                      stage        WNS (ps)    TNS (ps)    hold   
 P1      RTL before ``005970d``      placement    -31.4       -2,388.9    -12.2     not run    n/a    66,772      9,256
 P2      ``6bbb025``                 placement    +12.1       0           not run   not run    n/a    69,517      9,326
 P3      ``33adad9``                 placement    -1.2        -1.9        -10.8     not run    n/a    64,199      8,924
+P3      ``33adad9``                 clock tree   +0.1        0           +9.3      not run    n/a    see P3      see P3
 ======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
 
 Records
