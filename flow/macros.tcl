@@ -9,6 +9,7 @@ set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 set site_width 0.054
 set track_pitch 0.048
+set stack_gap [expr {20 * $track_pitch}]
 
 proc macros_of {master pattern} {
   # Find the macros of one master whose name matches, ordered by bank
@@ -139,6 +140,16 @@ foreach {kind name value} $columns {
     $inst setPlacementStatus FIRM
     puts [format "macros: %-40s %s at %8.3f %8.3f" [$inst getName] $value $x $y]
     set y [expr {$y - $height}]
+
+    # Leave a gap of 20 M4 tracks under every macro but the last of a stack, and block it.
+    # rd_out[0] sits 0.048 um above the lower edge on M4, so an abutting macro's obstruction
+    # leaves its wire no legal spacing.
+    if {$inst ne [lindex $members end]} {
+      set gap_top $y
+      set y [expr {$y - $stack_gap}]
+      odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
+        [expr {round(($x + $width) * $dbu)}] [expr {round($gap_top * $dbu)}]
+    }
   }
   set x [expr {$x + $width}]
 }
