@@ -11,6 +11,9 @@ run     commit                      stage        WNS (ps)    TNS (ps)    hold   
 ======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
 P1      RTL before ``005970d``      placement    -31.4       -2,388.9    -12.2     not run    n/a    66,772      9,256
 P2      ``6bbb025``                 placement    +12.1       0           not run   not run    n/a    69,517      9,326
+B1      P1's database, ``33adad9``  clock tree   -40.4       -3,150      +6.5      not run    n/a    76,024      10,050
+B1      P1's database, ``33adad9``  global rte   -45.9       -2,140      +12.5     0          n/a    76,581      10,099
+B1      P1's database, ``33adad9``  detail rte   not read    not read    not read  0          12     76,581      10,099
 P3      ``33adad9``                 placement    -1.2        -1.9        -10.8     not run    n/a    64,199      8,924
 P3      ``33adad9``                 clock tree   +0.1        0           +9.3      not run    n/a    see P3      see P3
 ======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
@@ -21,3 +24,4 @@ Records
 * P1: first placement of the full RTL
 * P2: placement from a clean checkout
 * P3: placement after the RTL timing fixes
+* B1: clock tree and first routing
