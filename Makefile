@@ -8,7 +8,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 include flow/flow.mk
 
-.PHONY: all lint docs function mutants coverage early model ci clean
+.PHONY: all lint docs function mutants coverage early model ci clean power_sources
 
 all: function
 
@@ -51,3 +51,7 @@ clean:
 # Checks wait for their stage
 check_cells: synth
 check_floorplan: place
+
+# Bump feed points for the IR analysis, from the final DEF
+power_sources:
+	python3 scripts/bump_sources.py

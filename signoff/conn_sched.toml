@@ -1,5 +1,5 @@
 # Connection scheduler sign-off configuration
-include = "signoff/conn_sched.limits.toml"
+include = ["signoff/conn_sched.limits.toml", "signoff/conn_sched.power.toml"]
 design = "design.json"
 patience = 4
 
