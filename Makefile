@@ -8,7 +8,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 include flow/flow.mk
 
-.PHONY: all lint docs function mutants coverage early model ci clean power_sources
+.PHONY: all lint docs reset_x function mutants coverage early model ci clean power_sources signoff
 
 all: function
 
@@ -17,6 +17,10 @@ lint:
 	@echo "== lint: verilator on the RTL"
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
 		--top-module conn_sched scripts/lint.vlt $(RTL_FILES) tb/macros/*.v $(KIT_CELLS)
+
+# Four-state reset simulation in Icarus
+reset_x:
+	scripts/reset_x.sh
 
 # Documents render without warnings
 docs:
@@ -42,8 +46,16 @@ model:
 	$(MAKE) -C model
 
 # Continuous integration
-ci: lint docs function check_cells check_floorplan early
+ci: lint docs reset_x function check_cells check_floorplan early
 	@echo "== ci: done"
+
+# Full build to GDS and sign-off in both modes, outside CI
+FINAL_DB = $(FLOW_RESULTS)/6_final.odb
+
+signoff: final views power_sources reset_x
+	scripts/scan_shift.sh $(FINAL_DB)
+	python3 scripts/check_cells.py build/views/conn_sched.v
+	signoff run $(CONFIG) --out build/signoff/conn_sched
 
 clean:
 	rm -rf build/*

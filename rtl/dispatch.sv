@@ -86,8 +86,8 @@ module dispatch #(
   logic [INDEX_WIDTH-1:0] free_index_q;
 
   logic [BANKS-1:0][1:0]            buffer_count_q;
-  logic [BANKS-1:0][1:0][7:0]       buffer_address_q;
-  logic [BANKS-1:0][1:0][HEAD_WIDTH-1:0] buffer_word_q;
+  logic [7:0]             buffer_address_q [BANKS][2];
+  logic [HEAD_WIDTH-1:0]  buffer_word_q [BANKS][2];
   logic [$clog2(BANKS)-1:0]         alloc_pointer_q;
 
   logic                  out_valid_q;

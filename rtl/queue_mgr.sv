@@ -421,7 +421,7 @@ module queue_mgr #(
   logic [2:0]                  park_count_q;
   logic [1:0]                  park_write_pointer_q;
   logic [1:0]                  park_read_pointer_q;
-  logic [PARK_DEPTH-1:0][14:0] park_entry_q;
+  logic [14:0]                 park_entry_q [PARK_DEPTH];
   logic                        park_valid;
   logic                        park_full;
   logic [10:0]                 park_target;

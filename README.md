@@ -29,36 +29,43 @@ Figures come from the runs named in the last column; the runs are recorded in `r
 
 ## Status
 
-Sign-off is not reached. `signoff run --only lock,design,bench` passes on commit `0dfb4ab`, with all
-ten testbench runs and the four throughput and latency goals met. The flow runs from the restricted cell
-list through synthesis, scan, floorplan and placement at 825 MHz, and the early sign-off run passes on the
-placed database. The clock tree, routing, GDS and hand-off view stages are scripted (`flow/flow.mk`:
-`cts`, `route`, `final`, `views`) and are being brought up; no routed database of the current RTL exists yet.
+Sign-off is not reached, and the block is not signed off. The figures above come from commits
+`0dfb4ab` (testbench) and `33adad9` (placement and clock tree).
 
 Closed:
-- specification, interface and design review (19 cases, each with its fix and covering run) in `doc/`
+- specification, interface, design review (19 cases, each with its fix and covering run) and integration
+  notes in `doc/`
 - two Murphi models (`make model`, about 2 min 20 s), each also shown failing with one fix removed
-- full RTL at `POOL_DEPTH` 1,024 and the self-checking testbench with its reference model
+- full RTL at `POOL_DEPTH` 1,024 and the self-checking testbench with its reference model:
+  `signoff run --only lock,design,bench` passes with the four throughput and latency goals met, and
+  coverage reaches 99.4% of lines and 98.8% of branches
 - cell-list script and banned-cell check (seen failing on `tests/cases/banned_cells.v`)
 - constraints for `func` and `shift`, floorplan by query, pins by edge, power grid M1 to M9, scan by an own odb
   script (32 chains of 44 to 332 flops, checked by `scripts/scan_shift.sh`, seen failing on a cut chain)
-- floorplan and scan check in CI (`scripts/check_floorplan.tcl`, seen failing on unconnected supply pins
-  and on a moved macro)
-- four-state reset simulation (`scripts/reset_x.sh`)
+- floorplan, macro, supply and scan check in CI (`scripts/check_floorplan.tcl`, seen failing on unconnected
+  supply pins and on a moved macro) and the early sign-off run on the placed database
+- four-state reset simulation in Icarus (`scripts/reset_x.sh`, seen failing with a reset released early)
+- clock tree: setup +0.1 ps at SS and hold +9.3 ps at FF after repair (P3)
 
 Open (also in `signoff/pending` where the sign-off command judges them):
+- routing: the first detailed route (B1) stopped at 12 M4 spacing markers at the joints of the macro
+  stacks. Commit `8f5bcdb` leaves a blocked 0.96 um gap in every stack; the run of that floorplan was
+  not finished. So there is no routed database, GDS, SPEF or hand-off view yet, and the full sign-off in
+  both modes (setup and hold at every corner, clock slew at TT, port skew, IR drop, power, DRC, LVS,
+  equivalence, gate-level simulation) has not run.
 - mutants: the harness's run of `test=arbiter` on the RTL as Yosys reads it measures 4.238 cycles per
   decision where the bench measures 3.571. The run measures OPEN spacing, which picks up a one-cycle wait
   of grant reads behind sweep writes on the target-state port, so the check depends on stimulus order.
 - size: 66,000 instances against about 50,000 planned. The queue manager holds 24,500 cells (9,000
   planned) for the set and clear logic of its 3,072 bitmap and queue-valid flops. `POOL_DEPTH` stays at
   1,024 because only that depth gives the 20 macros of the specification; 768 was not run.
-- clock tree, routing, GDS, full sign-off in both modes, hold at FF, IR drop, power, DRC, LVS, coverage,
-  hand-off views, RTL freeze and the frozen outline
-- `scripts/reset_x.sh` fails on the RTL as it stands, because Icarus cannot compile the three-dimensional
-  packed arrays of `rtl/dispatch.sv`
+- clock tree quality: 145 ps of register spread on `core_clk` at SS, and 112 inner tree pins over 60 ps
+  at TT in B1; the port-register skew limit of sign-off was not measured.
+- RTL freeze and the frozen outline are not declared.
 - the testbench raises `reg_clk` to 2.53 ns while it writes the target-state table at the start of a run,
-  to keep runs short; the register port is otherwise run at its 20 ns
+  to keep runs short; the register port is otherwise run at its 20 ns.
+- `signoff/conn_sched.power.toml` was generated from a placed DEF and must be generated again from the
+  final DEF (`make power_sources`).
 
 ## Layout of the repository
 
@@ -86,7 +93,7 @@ Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, documents, `signoff run --only lock,design,bench`, synthesis and placement, banned-cell and floorplan checks, `signoff run --early` on the placed database |
+| `make ci` | the test command: lint, documents, reset simulation, `signoff run --only lock,design,bench,mutants`, synthesis and placement, banned-cell and floorplan checks, `signoff run --early` on the placed database |
 | `make function` | the testbench runs through `signoff` |
 | `make -f flow/flow.mk place` | restricted cell list, synthesis, floorplan, scan, placement into `build/flow/` |
 | `make model` | the two Murphi models, outside CI |
