@@ -139,17 +139,16 @@ foreach {kind name value} $columns {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     puts [format "macros: %-40s %s at %8.3f %8.3f" [$inst getName] $value $x $y]
-    set y [expr {$y - $height}]
 
     # Leave a gap of 20 M4 tracks under every macro but the last of a stack, and block it.
     # rd_out[0] sits 0.048 um above the lower edge on M4, so an abutting macro's obstruction
     # leaves its wire no legal spacing.
     if {$inst ne [lindex $members end]} {
-      set gap_top $y
+      odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round(($y - $stack_gap) * $dbu)}] \
+        [expr {round(($x + $width) * $dbu)}] [expr {round($y * $dbu)}]
       set y [expr {$y - $stack_gap}]
-      odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
-        [expr {round(($x + $width) * $dbu)}] [expr {round($gap_top * $dbu)}]
     }
+    set y [expr {$y - $height}]
   }
   set x [expr {$x + $width}]
 }

@@ -16,6 +16,19 @@ proc setting {name} {
   return $::env($name)
 }
 
+# Stacked macros keep a blocked gap of 20 M4 tracks for the pins at their lower edge
+set stack_gap [expr {20 * 0.048}]
+
+proc blocked {x0 y0 x1 y1} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -121,6 +134,9 @@ foreach inst $macros {
     }
     if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] && [$other_box yMin] >= [$box yMax]} {
       set gap [microns [expr {[$other_box yMin] - [$box yMax]}]]
+      if {abs($gap - $stack_gap) < 0.0005 && [blocked [$box xMin] [$box yMax] [$box xMax] [$other_box yMin]]} {
+        continue
+      }
       if {$gap > 0.0005 && $gap < 15.0} {
         fail [format "%.3f um gap between %s and %s" $gap $name [$other getName]]
       }
