@@ -49,7 +49,7 @@ Closed:
 
 Open (also in `signoff/pending` where the sign-off command judges them):
 - routing: the first detailed route (B1) stopped at 12 M4 spacing markers at the joints of the macro
-  stacks. Commit `8f5bcdb` leaves a blocked 0.96 um gap in every stack; the run of that floorplan was
+  stacks. Commit `c4f3f5a` leaves a blocked 0.96 um gap in every stack; the run of that floorplan was
   not finished. So there is no routed database, GDS, SPEF or hand-off view yet, and the full sign-off in
   both modes (setup and hold at every corner, clock slew at TT, port skew, IR drop, power, DRC, LVS,
   equivalence, gate-level simulation) has not run.
