@@ -1604,9 +1604,12 @@ module conn_sched_tb;
     bit [31:0] data;
     longint start;
     int phy;
+    int owed;
+    int t;
+    string ending;
     startup(16'hFFFF);
     configure(16'd100, 20'd300, 24'h004011);
-    prepare_targets(900, 5, 1);
+    prepare_targets(900, 7, 1);
     prepare_targets(920, 31, 1);
 
     // Empty queue, close after, hold
@@ -1688,6 +1691,48 @@ module conn_sched_tb;
     csr_read_reg(REG_STATUS, data, 1'b1);
     if (model.link_closes < 3)
       error($sformatf("only %0d connections closed by the link", model.link_closes));
+
+    // OPEN ended without an answer by PHY_STATUS down, then by BREAK
+    for (int kind = 0; kind < 2; kind++) begin
+      t = 905 + kind;
+      owed = model.owed_cancels;
+      target_mask[t] = 4'b0010;
+      link.held[t] = 1'b1;
+      add_frames(t, 5);
+      phy = -1;
+      start = core_cycle;
+      while (phy < 0 && core_cycle - start < 2000) begin
+        @(posedge core_clk);
+        for (int p = 4; p < 8; p++)
+          if (model.state[p] == PHY_OPEN_PENDING && model.target[p] == t)
+            phy = p;
+      end
+      if (phy < 0) begin
+        error($sformatf("no OPEN pending for target %0d", t));
+        break;
+      end
+      wait_core(20);
+      ending = kind == 0 ? "PHY_STATUS down" : "BREAK";
+      $display("[%0d] %s on phy %0d while its OPEN for target %0d is pending", core_cycle, ending, phy, t);
+      link.clear_phy(phy);
+      link.inject(phy, kind == 0 ? 8'h60 : 8'h40);
+      link.held.delete(t);
+      wait_drained(4000, "requeue after an OPEN without an answer");
+      wait_idle(2000);
+
+      // Bring the link up again and open the same phy
+      if (kind == 0) begin
+        link.up[phy] = 1'b1;
+        phys_up(16'(1 << phy));
+      end
+      wait_ready(16'(1 << phy), 3000);
+      add_frames(t, 3);
+      wait_drained(4000, "phy reopened after its CANCEL");
+      wait_idle(2000);
+      if (model.owed_cancels != owed + 1)
+        error($sformatf("%0d CANCEL on phy %0d after its OPEN for target %0d ended without an answer, expected 1",
+                        model.owed_cancels - owed, phy, t));
+    end
 
     // Backpressure on the dispatch bus during connections
     disp_ready_percent = 30;

@@ -147,6 +147,7 @@ package conn_sched_ref_pkg;
     int flush_target[PHYS];
     bit [3:0] flush_kind[PHYS];
     bit cancel_seen[PHYS];
+    bit cancel_owed[PHYS];
     bit close_check_pending[PHYS];
     longint close_check_due[PHYS];
     longint link_reset_effect;
@@ -159,6 +160,7 @@ package conn_sched_ref_pkg;
     int closes;
     int link_closes;
     int cancels;
+    int owed_cancels;
     int close_reason[6];
 
     delivery_t deliveries[$];
@@ -188,6 +190,7 @@ package conn_sched_ref_pkg;
       closes = 0;
       link_closes = 0;
       cancels = 0;
+      owed_cancels = 0;
       for (int i = 0; i < 6; i++)
         close_reason[i] = 0;
       core_reset(0);
@@ -234,6 +237,7 @@ package conn_sched_ref_pkg;
         link_end_pending[p] = 0;
         flush_valid[p] = 0;
         cancel_seen[p] = 0;
+        cancel_owed[p] = 0;
         close_check_pending[p] = 0;
         link_end_cycle[p] = -100;
         activity_event_cycle[p] = -100;
@@ -262,6 +266,7 @@ package conn_sched_ref_pkg;
         ready[p] = 0;
         ready_lost[p] = now;
         cancel_seen[p] = 0;
+        cancel_owed[p] = 0;
       end
     endfunction
 
@@ -434,6 +439,11 @@ package conn_sched_ref_pkg;
             fail($sformatf("OPEN for target %0d on phy %0d in state %s", t, p, state[p].name()));
           if (!ready[p] && now - ready_lost[p] > 16)
             fail($sformatf("OPEN for target %0d on phy %0d, which is not ready", t, p));
+          if (cancel_owed[p]) begin
+            fail($sformatf("OPEN for target %0d on phy %0d before the CANCEL for its OPEN that ended without an answer",
+                           t, p));
+            cancel_owed[p] = 0;
+          end
           for (int q = 0; q < PHYS; q++)
             if (q != p && holds(q, t))
               fail($sformatf("OPEN for target %0d on phy %0d while phy %0d holds it (state %s)",
@@ -504,8 +514,17 @@ package conn_sched_ref_pkg;
           if (state[p] == PHY_NEED_CANCEL && !cancel_seen[p]) begin
             state[p] = PHY_CANCEL_WAIT;
             cancel_seen[p] = 1;
+          end else if (state[p] == PHY_IDLE && cancel_owed[p]) begin
+            state[p] = PHY_CANCEL_WAIT;
+            cancel_owed[p] = 0;
+            owed_cancels++;
+          end else if (state[p] == PHY_OPEN_PENDING && !ready[p] && now - ready_lost[p] <= 16) begin
+            // Take the OPEN as abandoned, since it crossed PHY_STATUS down on its way to the bus
+            state[p] = PHY_CANCEL_WAIT;
+            owed_cancels++;
           end else begin
-            fail($sformatf("CANCEL on phy %0d in state %s, not once after a reset", p, state[p].name()));
+            fail($sformatf("CANCEL on phy %0d in state %s, neither once after a reset nor after an OPEN without an answer",
+                           p, state[p].name()));
           end
         end
         default: fail($sformatf("command %h with opcode 0", data));
@@ -651,8 +670,11 @@ package conn_sched_ref_pkg;
           if (state[p] == PHY_OPEN) begin
             link_closes++;
             end_connection(p);
-          end else if (state[p] == PHY_CLOSING || state[p] == PHY_OPEN_PENDING) begin
+          end else if (state[p] == PHY_CLOSING) begin
             end_connection(p);
+          end else if (state[p] == PHY_OPEN_PENDING) begin
+            end_connection(p);
+            cancel_owed[p] = 1;
           end
         end
         EVT_ACTIVITY: begin
@@ -668,6 +690,8 @@ package conn_sched_ref_pkg;
           end else begin
             ready[p] = 0;
             ready_lost[p] = now;
+            if (state[p] == PHY_OPEN_PENDING)
+              cancel_owed[p] = 1;
             if (state[p] == PHY_OPEN || state[p] == PHY_CLOSING || state[p] == PHY_OPEN_PENDING) begin
               if (state[p] == PHY_OPEN)
                 link_closes++;
@@ -869,8 +893,8 @@ package conn_sched_ref_pkg;
     function void summary();
       $display("model: %0d accepted, %0d sent, %0d returned unsent, %0d discarded by reset, %0d outstanding",
                accepted_count, sent_count, unsent_count, discarded_count, outstanding);
-      $display("model: %0d OPEN, %0d accepted, %0d rejected, %0d CLOSE, %0d closed by the link, %0d CANCEL",
-               opens, accepts, rejects, closes, link_closes, cancels);
+      $display("model: %0d OPEN, %0d accepted, %0d rejected, %0d CLOSE, %0d closed by the link, %0d CANCEL, %0d of them after an OPEN without an answer",
+               opens, accepts, rejects, closes, link_closes, cancels, owed_cancels);
       $display("model: close reasons: empty %0d, close after %0d, inactivity %0d, maximum time %0d",
                close_reason[0], close_reason[1], close_reason[2], close_reason[3]);
     endfunction
