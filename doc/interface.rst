@@ -344,8 +344,9 @@ event        taken while                     effect
 ===========  ==============================  ========================================
 OPEN_ACCEPT  OPEN sent, no answer yet        connection open
 OPEN_REJECT  OPEN sent, no answer yet        outcome of its kind
-CLOSED       CLOSE sent, connection open,    connection ended, or CANCEL done
-             or CANCEL sent
+CLOSED       OPEN sent, CLOSE sent,          attempt or connection ended, or CANCEL
+             connection open, or CANCEL      done
+             sent
 BREAK        OPEN sent, connection open, or  attempt or connection ended
              CLOSE sent
 ACTIVITY     connection open                 inactivity time restarts
@@ -353,9 +354,11 @@ PHY_STATUS   every state                     ready flag set or cleared, and down
                                              as BREAK where BREAK is taken
 ===========  ==============================  ========================================
 
-For example ACTIVITY with no connection open, OPEN_ACCEPT while the phy waits for the
-CLOSED of a CANCEL, and CLOSED while an OPEN waits for its answer are ignored. A
-return of frames for a failed target runs to its end whatever events arrive.
+For example ACTIVITY with no connection open and OPEN_ACCEPT while the phy waits for
+the CLOSED of a CANCEL are ignored. An OPEN attempt that ends without an answer
+(CLOSED, BREAK or PHY_STATUS down) requeues the target's frames, and the phy sends
+CANCEL before its next OPEN. A return of frames for a failed target runs to its end
+whatever events arrive.
 
 Throughput and latency
 ======================
