@@ -45,7 +45,8 @@ export FLOORPLAN_ASPECT = 1.2
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 0.378
-export MACRO_ROWS_HALO_Y = 0.27
+# Cut every row inside the 0.96 um gaps of the macro stacks, so that no tap lands there
+export MACRO_ROWS_HALO_Y = 0.54
 export IO_CONSTRAINTS = $(FLOW_ROOT)/flow/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
