@@ -16,6 +16,7 @@ B1      P1's database, ``33adad9``  global rte   -45.9       -2,140      +12.5  
 B1      P1's database, ``33adad9``  detail rte   not read    not read    not read  0          12     76,581      10,099
 P3      ``33adad9``                 placement    -1.2        -1.9        -10.8     not run    n/a    64,199      8,924
 P3      ``33adad9``                 clock tree   +0.1        0           +9.3      not run    n/a    see P3      see P3
+P4      ``79ea73c``                 placement    +16.5       0           -11.3     not run    n/a    64,581      8,951
 ======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
 
 Records
@@ -25,3 +26,4 @@ Records
 * P2: placement from a clean checkout
 * P3: placement after the RTL timing fixes
 * B1: clock tree and first routing
+* P4: placement with gaps in the macro stacks

@@ -14,23 +14,25 @@ Figures come from the runs named in the last column; the runs are recorded in `r
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 825 MHz (1,212 ps) at SS | placed: WNS -1.2 ps, TNS -1.9 ps (ideal clocks); not yet routed | P3, commit `33adad9` |
-| size | about 50,000 instances after scan | 66,000 after scan (9,746 flops, 92 clock gates), 64,199 placed | P3 |
-| memories | 20 SRAM macros | 20: 4 + 8 `fakeram_256x64`, 4 `fakeram7_256x32`, 3 `fakeram7_2048x39`, 1 `fakeregfile_128x64` | P3 |
-| utilization | 56% at the floorplan | 56.0% (cells and macros over the core) | P3 |
-| outline | 1.2 to 1 | die 254.664 x 212.220 um, core 249.480 x 207.900 um | P3 |
-| banned cells | 0 | 0 (synthesized and placed netlists) | P3 |
-| SLVT share | at most 28% | 0.4% placed | P3 |
-| enqueue | one descriptor every 2 cycles | `enq_interval` 1.994 | bench, commit `0dfb4ab` |
+| clock | 825 MHz (1,212 ps) at SS | placed: WNS +16.5 ps, TNS 0 (ideal clocks); after the tree (P3): +0.1 ps; not yet routed | P4, commit `79ea73c` |
+| hold | met at FF | after the tree and repair (P3): +9.3 ps; not yet routed | P3, commit `33adad9` |
+| size | about 50,000 instances after scan | 66,364 after scan, 64,581 placed | P4 |
+| memories | 20 SRAM macros | 20: 4 + 8 `fakeram_256x64`, 4 `fakeram7_256x32`, 3 `fakeram7_2048x39`, 1 `fakeregfile_128x64` | P4 |
+| utilization | 56% at the floorplan | 56.0% (cells and macros over the core) | P4 |
+| outline | 1.2 to 1 | die 254.664 x 212.220 um, core 249.480 x 207.900 um | P4 |
+| banned cells | 0 | 0 (synthesized and placed netlists) | P4 |
+| SLVT share | at most 28% | 0.24% placed (157 cells) | P4 |
+| enqueue | one descriptor every 2 cycles | `enq_interval` 1.994 | bench, commit `1d588d4` |
 | dispatch | one per cycle | `disp_interval` 1.000 | bench |
 | pick | one decision per port every 4 cycles | `pick_interval` 3.567 | bench |
 | OPEN_ACCEPT to dispatch | at most 6 cycles | `accept_to_dispatch` 4 | bench |
-| hold at FF, IR drop, DRC, LVS | as the specification | not measured yet | |
+| coverage | 90% of lines and branches | 99.4% and 98.8% | RTL of `0dfb4ab` |
+| IR drop, power, DRC, LVS, routed timing | as the specification | not measured yet | |
 
 ## Status
 
-Sign-off is not reached, and the block is not signed off. The figures above come from commits
-`0dfb4ab` (testbench) and `33adad9` (placement and clock tree).
+Sign-off is not reached, and the block is not signed off. The figures above come from the runs and
+commits named in the table; the testbench figures hold for every commit from `1d588d4` on.
 
 Closed:
 - specification, interface, design review (19 cases, each with its fix and covering run) and integration
@@ -46,11 +48,12 @@ Closed:
   supply pins and on a moved macro) and the early sign-off run on the placed database
 - four-state reset simulation in Icarus (`scripts/reset_x.sh`, seen failing with a reset released early)
 - clock tree: setup +0.1 ps at SS and hold +9.3 ps at FF after repair (P3)
+- macro stacks with blocked 0.96 um gaps and their rows cut, placed with setup met (P4)
 
 Open (also in `signoff/pending` where the sign-off command judges them):
 - routing: the first detailed route (B1) stopped at 12 M4 spacing markers at the joints of the macro
-  stacks. Commit `c4f3f5a` leaves a blocked 0.96 um gap in every stack; the run of that floorplan was
-  not finished. So there is no routed database, GDS, SPEF or hand-off view yet, and the full sign-off in
+  stacks. Commit `79ea73c` leaves a blocked 0.96 um gap in every stack and cuts its rows; the run of
+  that floorplan placed cleanly (P4) but its routing did not finish in this session. So there is no routed database, GDS, SPEF or hand-off view yet, and the full sign-off in
   both modes (setup and hold at every corner, clock slew at TT, port skew, IR drop, power, DRC, LVS,
   equivalence, gate-level simulation) has not run.
 - mutants: the harness's run of `test=arbiter` on the RTL as Yosys reads it measures 4.238 cycles per
