@@ -45,6 +45,6 @@ iteration 0 to 16 in iteration 4, then stayed at 12 for four iterations::
 Each of the 12 lies at a joint inside the descriptor, next-pointer and two SAS stacks.
 The pin ``rd_out[0]`` sits 0.048 um above the macro's lower edge on M4, and the abutting
 macro's obstruction reaches that edge, so no wire into the pin keeps M4 spacing. The run
-was stopped after 1 h 30 min with a peak of 32.7 GB. The floorplan of commit ``c4f3f5a``
-and later leaves a blocked gap of 20 M4 tracks (0.96 um) under every macro but the last
+was stopped after 1 h 30 min with a peak of 32.7 GB. The floorplan of commit ``79ea73c``
+and later leaves a blocked gap of 20 M4 tracks (0.96 um), with its rows cut, under every macro but the last
 of a stack. No routed database, GDS or sign-off figure exists from B1.
