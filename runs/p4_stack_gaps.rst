@@ -26,5 +26,19 @@ This run is the CI sequence on a clean worktree of commit ``79ea73c`` (RTL as in
 
 Synthesis gave 66,364 cells with no SLVT and no banned cell. The core is unchanged at
 249.480 x 207.900 um. The floorplan check (56.0%, 20 macros, gaps blocked, 0 unconnected
-supply pins, 32 chains) and the early sign-off run passed. The same run went on to the
-clock tree and routing, which had not finished when this record was written.
+supply pins, 32 chains) and the early sign-off run passed.
+
+The same run went on through the clock tree and global routing. The two-level tree
+spread the core clock's registers over 93 ps at SS (145 ps in P3), and global routing
+had no overflow and no antenna violation::
+
+    clock: registers core_clk slow  8996 pins latency min 354.2 mean 400.8 max 447.1 ps, spread 92.9 ps
+    clock: macros    core_clk slow    20 pins latency min 391.3 mean 431.4 max 472.5 ps, spread 81.2 ps
+    clock: worst clock pin slew 51.1 ps at u_ingress/g_entry[1].data_q[27]$_DFF_P_/CLK
+    Total          5543180        895732           16.16%             0 /  0 /  0
+    post_global_route: 0 nets break an antenna rule
+    worst slack max 0.35
+    worst slack min 13.06
+    tns max 0.00
+
+Detailed routing had started when this record was written and had not finished.

@@ -17,7 +17,11 @@ B1      P1's database, ``33adad9``  detail rte   not read    not read    not rea
 P3      ``33adad9``                 placement    -1.2        -1.9        -10.8     not run    n/a    64,199      8,924
 P3      ``33adad9``                 clock tree   +0.1        0           +9.3      not run    n/a    see P3      see P3
 P4      ``79ea73c``                 placement    +16.5       0           -11.3     not run    n/a    64,581      8,951
+P4      ``79ea73c``                 clock tree   +0.4        0           +13.1     not run    n/a    not read    not read
+P4      ``79ea73c``                 global rte   +0.4        0           +13.1     0          n/a    73,558      not read
 ======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
+
+The cell count of P4 at global route includes the tap cells.
 
 Records
 =======
