@@ -14,8 +14,8 @@ Figures come from the runs named in the last column; the runs are recorded in `r
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 825 MHz (1,212 ps) at SS | placed: WNS +16.5 ps, TNS 0 (ideal clocks); after the tree (P3): +0.1 ps; not yet routed | P4, commit `79ea73c` |
-| hold | met at FF | after the tree and repair (P3): +9.3 ps; not yet routed | P3, commit `33adad9` |
+| clock | 825 MHz (1,212 ps) at SS | placed +16.5 ps (ideal clocks); at global route +0.35 ps, TNS 0; not yet detail-routed | P4, commit `79ea73c` |
+| hold | met at FF | at global route +13.1 ps; not yet detail-routed | P4 |
 | size | about 50,000 instances after scan | 66,364 after scan, 64,581 placed | P4 |
 | memories | 20 SRAM macros | 20: 4 + 8 `fakeram_256x64`, 4 `fakeram7_256x32`, 3 `fakeram7_2048x39`, 1 `fakeregfile_128x64` | P4 |
 | utilization | 56% at the floorplan | 56.0% (cells and macros over the core) | P4 |
@@ -47,13 +47,13 @@ Closed:
 - floorplan, macro, supply and scan check in CI (`scripts/check_floorplan.tcl`, seen failing on unconnected
   supply pins and on a moved macro) and the early sign-off run on the placed database
 - four-state reset simulation in Icarus (`scripts/reset_x.sh`, seen failing with a reset released early)
-- clock tree: setup +0.1 ps at SS and hold +9.3 ps at FF after repair (P3)
-- macro stacks with blocked 0.96 um gaps and their rows cut, placed with setup met (P4)
+- macro stacks with blocked 0.96 um gaps and their rows cut; clock tree (93 ps register spread at SS) and
+  global route without overflow or antenna violation, setup +0.35 ps at SS and hold +13.1 ps at FF (P4)
 
 Open (also in `signoff/pending` where the sign-off command judges them):
 - routing: the first detailed route (B1) stopped at 12 M4 spacing markers at the joints of the macro
   stacks. Commit `79ea73c` leaves a blocked 0.96 um gap in every stack and cuts its rows; the run of
-  that floorplan placed cleanly (P4) but its routing did not finish in this session. So there is no routed database, GDS, SPEF or hand-off view yet, and the full sign-off in
+  that floorplan reached global routing cleanly (P4), but its detailed routing did not finish in this session. So there is no routed database, GDS, SPEF or hand-off view yet, and the full sign-off in
   both modes (setup and hold at every corner, clock slew at TT, port skew, IR drop, power, DRC, LVS,
   equivalence, gate-level simulation) has not run.
 - mutants: the harness's run of `test=arbiter` on the RTL as Yosys reads it measures 4.238 cycles per
@@ -62,8 +62,8 @@ Open (also in `signoff/pending` where the sign-off command judges them):
 - size: 66,000 instances against about 50,000 planned. The queue manager holds 24,500 cells (9,000
   planned) for the set and clear logic of its 3,072 bitmap and queue-valid flops. `POOL_DEPTH` stays at
   1,024 because only that depth gives the 20 macros of the specification; 768 was not run.
-- clock tree quality: 145 ps of register spread on `core_clk` at SS, and 112 inner tree pins over 60 ps
-  at TT in B1; the port-register skew limit of sign-off was not measured.
+- clock tree quality: 112 inner tree pins were over 60 ps at TT in B1, and neither the TT slew nor the
+  port-register skew limit of sign-off has been measured on P4.
 - RTL freeze and the frozen outline are not declared.
 - the testbench raises `reg_clk` to 2.53 ns while it writes the target-state table at the start of a run,
   to keep runs short; the register port is otherwise run at its 20 ns.
