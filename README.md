@@ -5,7 +5,7 @@ frame descriptors for up to 2,048 targets, picks targets round robin for four wi
 on the phys of each port, streams each target's frames to the dispatch bus and closes the connection again.
 It is built flat in ASAP7 with a restricted cell list, at 825 MHz, with 20 SRAM macros.
 
-![placed block](runs/place_p1.png)
+![placed block, run P1: macro columns in grey, cells coloured by unit](runs/place_p1.png)
 
 ## Targets and results
 
