@@ -27,14 +27,14 @@ docs:
 	@echo "== docs: reStructuredText"
 	for doc in doc/*.rst runs/*.rst; do python3 -m docutils --halt=warning $$doc /dev/null || exit 1; done
 
-# Function: testbench on the RTL
-function:
+# Function: testbench on the RTL; the sign-off configuration reads the restricted cell list
+function: cells
 	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
-mutants:
+mutants: cells
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
 
-coverage:
+coverage: cells
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
 # Constraints and taps on the placed database
