@@ -196,8 +196,15 @@ module csr (
     end
   end
 
-  // Acknowledge only a request that is still raised
-  assign ack_core = (core_state == CORE_ACK) & request_core;
+  // Acknowledge only a request that is still raised. Register the acknowledge, since it crosses
+  // into the register clock domain and a gate output there could glitch when a reset drops the request.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      ack_core <= 1'b0;
+    end else begin
+      ack_core <= (core_state == CORE_ACK) & request_core;
+    end
+  end
 
   assign rdata_enable = begin_access | ((core_state == CORE_STATE) & reg_state_ack)
                       | ((core_state == CORE_SAS) & sas_ack);

@@ -64,10 +64,11 @@ module retry (
   op_kind_t    op_kind;
   logic [10:0] op_address;
   logic [28:0] op_param;
+  logic        op_probe;
   logic        op_read_only;
   logic        issue_free;
 
-  assign op_read_only = (op_kind == OP_GRANT_READ) | (op_kind == OP_REG_READ);
+  assign op_read_only = (op_kind == OP_GRANT_READ) | (op_kind == OP_REG_READ) | ((op_kind == OP_SWEEP) & op_probe);
   assign issue_free = ~op_valid | op_phase | op_read_only;
 
   // Backoff entries
@@ -91,11 +92,26 @@ module retry (
   assign sweep_starved = sweep_wait == 6'd63;
 
   // Visit the next word only when its return can leave at once, so that no expired word is skipped.
-  // The visit in its write cycle decides from the word just read.
+  // The return in its write cycle decides from the word just read.
   logic sweep_ok;
   logic sweep_return;
 
   assign sweep_ok = ~elig_set_valid & ~sweep_return;
+
+  // Sweep probes
+  // A visit is a read alone, so that it never holds the port from a grant read. A word found
+  // expired gets a read-modify-write of its own, and the walk goes back to the word after it.
+  // Word 0 waits until no probe is in flight, so that a pass is never counted twice.
+  logic        probe_read;
+  logic        probe_check;
+  logic        probe_hit;
+  logic [10:0] probe_address;
+  logic        return_pending;
+  logic [10:0] return_address;
+  logic        probe_allowed;
+
+  assign probe_read = op_valid & ~op_phase & (op_kind == OP_SWEEP) & op_probe;
+  assign probe_allowed = ~return_pending & ~probe_hit & ~((walk_address == 11'd0) & (probe_read | probe_check));
 
   // Connection requests, round robin
   logic [3:0] conn_pointer;
@@ -128,6 +144,7 @@ module retry (
   logic        issue_backoff;
   logic        issue_conn;
   logic        issue_sweep;
+  logic        issue_probe;
   logic        issue_reg;
   logic [3:0]  backoff_passes;
   logic [4:0]  backoff_expiry;
@@ -143,6 +160,7 @@ module retry (
     issue_backoff = 1'b0;
     issue_conn = 1'b0;
     issue_sweep = 1'b0;
+    issue_probe = 1'b0;
     issue_reg = 1'b0;
     if (issue_free) begin
       if (init_active) begin
@@ -172,10 +190,14 @@ module retry (
         issue_kind = op_kind_t'({1'b0, state_op[conn_pick]});
         issue_address = state_target[conn_pick];
         issue_param = {25'd0, conn_pick};
-      end else if (sweep_ok) begin
+      end else if (sweep_ok & (return_pending | probe_allowed)) begin
         issue = 1'b1;
         issue_sweep = 1'b1;
+        issue_probe = ~return_pending;
         issue_kind = OP_SWEEP;
+        if (return_pending) begin
+          issue_address = return_address;
+        end
       end
     end
   end
@@ -204,6 +226,7 @@ module retry (
     if (issue) begin
       op_address <= issue_address;
       op_param <= issue_param;
+      op_probe <= issue_probe;
     end
   end
 
@@ -250,6 +273,7 @@ module retry (
     endcase
   end
 
+  assign probe_hit = probe_check & expire;
   assign sweep_return = write_phase & (op_kind == OP_SWEEP) & expire;
   assign mem_write = write_phase & ((op_kind != OP_SWEEP) | expire);
   assign mem_enable = (op_valid & ~op_phase) | mem_write;
@@ -318,11 +342,14 @@ module retry (
           init_active <= 1'b0;
         end
       end
-      if (issue_sweep) begin
+      if (issue_probe) begin
         walk_address <= walk_address + 11'd1;
-        if (walk_address == 11'd2047) begin
+        if (walk_address == 11'd0) begin
           pass <= pass + 5'd1;
         end
+      end
+      if (probe_hit) begin
+        walk_address <= probe_address + 11'd1;
       end
       if (write_phase & (op_kind == OP_INIT) & (op_address == 11'd2047)) begin
         state_init_busy <= 1'b0;
@@ -360,6 +387,30 @@ module retry (
     end
   end
 
+  // Probe results
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      probe_check <= 1'b0;
+      return_pending <= 1'b0;
+    end else begin
+      probe_check <= probe_read & ~probe_hit;
+      if (probe_hit) begin
+        return_pending <= 1'b1;
+      end else if (issue_sweep) begin
+        return_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_read) begin
+      probe_address <= op_address;
+    end
+    if (probe_hit) begin
+      return_address <= probe_address;
+    end
+  end
+
   // Eligibility return
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -388,6 +439,7 @@ module retry (
       a_write_follows_read: assert (!(mem_write & ~write_phase));
       a_issue_after_write: assert (!(issue & op_valid & ~op_phase & ~op_read_only));
       a_return_free: assert (!(write_phase & (op_kind == OP_SWEEP) & elig_set_valid));
+      a_probe_no_write: assert (!(write_phase & (op_kind == OP_SWEEP) & op_probe));
     end
   end
 
