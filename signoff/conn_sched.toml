@@ -100,3 +100,54 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan and global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst.u_sync.stage_meta"]
+reason = "raw core reset into its two-flop reset synchronizer, asserted at once and released on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_link_rst.u_sync.stage_meta"]
+reason = "raw link reset into its two-flop reset synchronizer, asserted at once and released on link_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst.u_sync.stage_meta"]
+reason = "raw register port reset into its two-flop reset synchronizer, asserted at once and released on reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_phy[*].u_evt.read_gray", "g_phy[*].u_evt.write_gray"]
+reason = "Gray-coded pointers of the sixteen link event FIFOs, each bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request", "u_csr.ack_core"]
+reason = "four-phase request and acknowledge of the register port, each a flop into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["link_hold", "u_core_rst.u_sync.data_out"]
+reason = "reset status of each domain, a flop into a two-flop synchronizer that the other domain reads"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_phy[*].u_evt.storage"]
+to = ["g_phy[*].u_evt.core_event"]
+reason = "event FIFO words, read on core_clk only at entries that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.hold_addr", "u_csr.reg_state_write", "u_csr.sas_wdata"]
+reason = "register request fields, held on reg_clk from the request until the acknowledge and taken on core_clk after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.rdata_core"]
+to = ["u_csr.csr_rdata"]
+reason = "read data, held on core_clk while the acknowledge is high and loaded on reg_clk by the synchronized acknowledge"
