@@ -21,7 +21,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	NUM_CORES=$(FLOW_THREADS) \
 	$(if $(FLOW_VERILOG),VERILOG_FILES="$(FLOW_VERILOG)")
 
-.PHONY: cells synth floorplan place cts route final views flow-clean check_cells check_floorplan
+.PHONY: cells synth floorplan place cts grt route final views flow-clean check_cells check_floorplan
 
 # Restricted cell list
 cells: $(PLATFORM_COPY)/config.mk
@@ -43,7 +43,10 @@ place: floorplan
 cts: place
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" cts
 
-route: cts
+grt: cts
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" grt
+
+route: grt
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" route
 
 final: route
