@@ -453,7 +453,11 @@ from the cycle in which its domain's synchronized reset is asserted.
        ``link_cmd_valid`` are low. Events are dropped. After the reset the
        initialization runs for about 4,100 cycles, with ``desc_in_ready`` low and
        register accesses waiting. Then every phy sends CANCEL and waits for CLOSED,
-       and it takes a grant once it also has PHY_STATUS ready.
+       and it takes a grant once it also has PHY_STATUS ready. The update of
+       TSTATE_A that an OPEN_ACCEPT or OPEN_REJECT makes is written up to about
+       ten cycles after the event leaves its crossing FIFO. If the core reset starts
+       in that window, the update may be lost, and the target keeps its earlier wait
+       time, pathway blocked count and failed bit.
    * - ``link_rst_n``
      - 200 ns
      - Both pointers of every event FIFO are held at zero and events are dropped.

@@ -132,6 +132,7 @@ module conn_sched_tb;
   int disp_ready_percent = 100;
   bit [3:0] target_mask[TARGETS];
   bit target_used[TARGETS];
+  bit tstate_written[TARGETS];
   bit [7:0] first_event = 8'h00;
   bit [15:0] first_event_phys = '0;
   bit [7:0] core_first_event = 8'h00;
@@ -169,6 +170,8 @@ module conn_sched_tb;
   // Descriptor helpers
   function automatic void add_frame(int t, bit close_after = 1'b0, bit hold = 1'b0);
     bit [2:0] protocol;
+    if (!tstate_written[t])
+      error($sformatf("frame offered for target %0d, whose TSTATE_A was never written", t));
     protocol = 3'($urandom_range(2, 0));
     serial++;
     source.push_back(make_desc(t, target_mask[t], protocol, close_after, hold, serial, 10'($urandom)));
@@ -396,6 +399,8 @@ module conn_sched_tb;
     if (done) begin
       if ($isunknown(rdata) && !write)
         error($sformatf("unknown read data from %h", address));
+      if (write && address[15:12] == 4'h1 && !address[0])
+        tstate_written[address[11:1]] = 1'b1;
       if (write)
         model.reg_write(address, wdata);
       else
@@ -443,15 +448,24 @@ module conn_sched_tb;
     csr_write_reg(REG_TSTATE + 16'(2 * t), {3'b0, failed, rate, pbc, awt});
   endtask
 
-  // Clear the failed bit and set a rate for targets that must open
-  task automatic prepare_list(input int targets[$]);
+  // Switch the register clock for long runs of setup writes
+  task automatic fast_register_clock();
     @(posedge reg_clk);
     reg_period = 2.53;
-    foreach (targets[i])
-      csr_write_reg(REG_TSTATE + 16'(2 * targets[i]), {4'b0, 4'(5 + targets[i] % 11), 24'h0});
+  endtask
+
+  task automatic normal_register_clock();
     @(posedge reg_clk);
     reg_period = REG_PERIOD;
     @(posedge reg_clk);
+  endtask
+
+  // Clear the failed bit and set a rate for targets that must open
+  task automatic prepare_list(input int targets[$]);
+    fast_register_clock();
+    foreach (targets[i])
+      csr_write_reg(REG_TSTATE + 16'(2 * targets[i]), {4'b0, 4'(5 + targets[i] % 11), 24'h0});
+    normal_register_clock();
   endtask
 
   task automatic prepare_targets(input int first, input int count, input int stride);
@@ -463,6 +477,24 @@ module conn_sched_tb;
 
   task automatic prepare_target(input int t);
     prepare_targets(t, 1, 1);
+  endtask
+
+  // Prepare the listed targets whose TSTATE_A was never written
+  task automatic prepare_unwritten(input int targets[$]);
+    int fresh[$];
+    bit listed[TARGETS];
+    for (int t = 0; t < TARGETS; t++)
+      listed[t] = 1'b0;
+    foreach (targets[i])
+      if (!tstate_written[targets[i]] && !listed[targets[i]]) begin
+        fresh.push_back(targets[i]);
+        listed[targets[i]] = 1'b1;
+      end
+    if (fresh.size() == 0)
+      return;
+    $display("[%0d] writing TSTATE_A of %0d targets", core_cycle, fresh.size());
+    prepare_list(fresh);
+    $display("[%0d] %0d targets prepared", core_cycle, fresh.size());
   endtask
 
   // Waiting helpers
@@ -486,6 +518,7 @@ module conn_sched_tb;
   task automatic probe_sweep();
     bit [31:0] data;
     longint start;
+    prepare_targets(2040, 3, 1);
     for (int i = 0; i < 3; i++) begin
       link.dead[2040 + i] = REJ_RETRY;
       target_mask[2040 + i] = 4'b1111;
@@ -774,27 +807,53 @@ module conn_sched_tb;
     end
   endtask
 
-  // Random traffic over a window of targets that moves through all of them
+  // Random traffic over a window of prepared targets that moves through all of them
   bit traffic_on = 1'b0;
   int traffic_count = 0;
   int traffic_hold_percent = 4;
   int traffic_close_percent = 4;
-  int traffic_span = 2048;
-  int traffic_base = 0;
+  int traffic_targets[$];
 
   task automatic traffic_loop();
     int t;
+    int span;
+    span = traffic_targets.size();
+    if (span == 0) begin
+      error("traffic started without a list of targets");
+      return;
+    end
     while (traffic_on) begin
       while (source.size() < 48) begin
         if ($urandom_range(9, 0) == 0)
-          t = traffic_base + $urandom_range(traffic_span - 1, 0);
+          t = traffic_targets[$urandom_range(span - 1, 0)];
         else
-          t = traffic_base + ((traffic_count / 3 + $urandom_range(127, 0)) % traffic_span);
+          t = traffic_targets[(traffic_count / 3 + $urandom_range(127, 0)) % span];
         add_frame(t, $urandom_range(99, 0) < traffic_close_percent, $urandom_range(99, 0) < traffic_hold_percent);
         traffic_count++;
       end
       @(posedge core_clk);
     end
+  endtask
+
+  // Choose a random set of targets for traffic, in ascending order, and prepare it
+  task automatic choose_traffic_targets(input int count);
+    bit chosen[TARGETS];
+    int t;
+    for (int i = 0; i < TARGETS; i++)
+      chosen[i] = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      do
+        t = $urandom_range(TARGETS - 1, 0);
+      while (chosen[t]);
+      chosen[t] = 1'b1;
+    end
+    traffic_targets.delete();
+    for (int i = 0; i < TARGETS; i++)
+      if (chosen[i])
+        traffic_targets.push_back(i);
+    $display("[%0d] traffic over %0d targets from %0d to %0d", core_cycle, count, traffic_targets[0],
+             traffic_targets[count - 1]);
+    prepare_unwritten(traffic_targets);
   endtask
 
   task automatic busy_link();
@@ -828,20 +887,29 @@ module conn_sched_tb;
     int unused;
     longint start;
     real linkup;
+    int burst[$];
     startup(16'h0000);
     configure(16'd48, 20'd4000, 24'h004011);
+
+    // Write the fixed targets with the fast register clock. Every target is prepared before use, and
+    // at the normal clock these writes would leave too little time under the watchdog.
+    fast_register_clock();
     for (int t = 2000; t < 2016; t++)
       write_target(t, {32'h5000_0000 | t, 32'hC0DE_0000 | t}, 16'h0, 8'h0, 4'(8 + t % 4), 1'b0);
     for (int t = 0; t < 16; t++)
       write_target(t, {32'h5100_0000 | t, 32'h1234_0000 | t}, 16'(t * 3), 8'(t), 4'(t % 12), 1'b0);
+    normal_register_clock();
     csr_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     csr_expect(REG_INACT_TIME, 32'd48, 32'hFFFF_FFFF, "INACT_TIME");
 
     // Link-up burst with input running
+    for (int i = 0; i < 700; i++)
+      burst.push_back($urandom_range(2047, 0));
+    prepare_unwritten(burst);
     $display("[%0d] link-up burst", core_cycle);
     measure_enq = 1'b1;
-    for (int i = 0; i < 700; i++)
-      add_frame($urandom_range(2047, 0));
+    foreach (burst[i])
+      add_frame(burst[i]);
     while (source.size() > 300)
       @(posedge core_clk);
     for (int q = 0; q < 4; q++) begin
@@ -894,6 +962,10 @@ module conn_sched_tb;
     end
 
     // Sustained traffic over every target
+    traffic_targets.delete();
+    for (int t = 0; t < TARGETS; t++)
+      traffic_targets.push_back(t);
+    prepare_unwritten(traffic_targets);
     $display("[%0d] sustained traffic", core_cycle);
     busy_link();
     disp_ready_percent = 95;
@@ -988,6 +1060,8 @@ module conn_sched_tb;
     write_target(100, 64'h0123_4567_89AB_CDEF, 16'h0123, 8'h05, 4'hA, 1'b0);
     write_target(101, 64'h1111_2222_3333_4444, 16'h0, 8'h0, 4'h8, 1'b0);
     prepare_target(102);
+    prepare_target(104);
+    choose_traffic_targets(512);
     start_traffic();
     wait_core(3000);
     pending_open(101, 2000);
@@ -1064,6 +1138,7 @@ module conn_sched_tb;
     configure(16'd64, 20'd8000, 24'h004011);
     write_target(200, 64'hAAAA_0000_BBBB_0200, 16'h0, 8'h0, 4'h9, 1'b0);
     prepare_target(201);
+    choose_traffic_targets(512);
     start_traffic();
     wait_core(3000);
 
@@ -1115,6 +1190,7 @@ module conn_sched_tb;
     bit finished;
     startup(16'hFFFF);
     configure(16'd77, 20'd8000, 24'h004011);
+    choose_traffic_targets(512);
     start_traffic();
     wait_core(2000);
 
@@ -1170,6 +1246,7 @@ module conn_sched_tb;
     configure(16'd64, 20'd8000, 24'h004011);
     prepare_targets(300, 8, 1);
     prepare_targets(320, 6, 1);
+    choose_traffic_targets(512);
 
     // All three resets together
     start_traffic();
@@ -1295,6 +1372,7 @@ module conn_sched_tb;
     startup(16'h0FFF);
     configure(16'd64, 20'd20000, 24'h004011);
     prepare_target(7);
+    prepare_targets(1024, 250, 4);
 
     // Fill the pool with frames for targets that only port 3 reaches
     for (int i = 0; i < 1016; i++) begin
@@ -1353,6 +1431,7 @@ module conn_sched_tb;
     int others;
     int worst;
     int t;
+    int targets[$];
     startup(16'hFFFF);
     configure(16'd64, 20'd8000, 24'h004011);
     prepare_targets(80, 16, 1);
@@ -1408,6 +1487,13 @@ module conn_sched_tb;
     wait_idle(2000);
 
     // Appends to empty targets in other rows while grants go on
+    targets.delete();
+    for (int k = 0; k < 24; k++) begin
+      for (int i = 0; i < 12; i++)
+        targets.push_back(16 * ((k * 5 + i * 11) % 128) + ((i * 7 + k) % 16));
+      targets.push_back(16 * ((k * 37 + 64) % 128) + (k % 16));
+    end
+    prepare_unwritten(targets);
     busy_link();
     link.retry_percent = 0;
     link.pathway_percent = 0;
@@ -1428,6 +1514,10 @@ module conn_sched_tb;
     wait_idle(2000);
 
     // Targets on several ports under random load
+    targets.delete();
+    for (int i = 0; i < 512; i++)
+      targets.push_back(i);
+    prepare_unwritten(targets);
     for (int i = 0; i < 600; i++) begin
       t = $urandom_range(511, 0);
       target_mask[t] = 4'b1111;
@@ -1456,8 +1546,9 @@ module conn_sched_tb;
     link.accept_percent = 100;
     for (int t = 600; t < 700; t++)
       target_mask[t] = 4'b0001;
-    traffic_base = 600;
-    traffic_span = 100;
+    traffic_targets.delete();
+    for (int t = 600; t < 700; t++)
+      traffic_targets.push_back(t);
     traffic_hold_percent = 0;
     traffic_close_percent = 0;
     traffic_on = 1'b1;
@@ -1577,6 +1668,7 @@ module conn_sched_tb;
           $display("[%0d] target %0d stranded: TSTATE_B %h (in backoff %0b, expiry %0d)", core_cycle, i, data,
                    data[0], data[5:1]);
         end
+      prepare_target(1);
       link.reject_all_kind = REJ_RETRY;
       target_mask[1] = 4'b0001;
       add_frame(1);
@@ -1758,6 +1850,7 @@ module conn_sched_tb;
     for (int t = 0; t < TARGETS; t++) begin
       target_mask[t] = 4'(((t * 7 + (t >> 4)) % 15) + 1);
       target_used[t] = 1'b0;
+      tstate_written[t] = 1'b0;
     end
     for (int p = 0; p < PHYS; p++) begin
       a2d_start[p] = 0;
