@@ -72,7 +72,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 # Repair timing after the constraints are read against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 25
+# Over-fix slew and capacitance before routing: the routed wires of P4 left 52 pins up to 16%
+# over the Liberty slew limit at SS, and hold 1.9 ps short at FF with a 15 ps margin.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # Routing

@@ -17,7 +17,7 @@ RAILS = ("VDD", "VSS")
 
 
 def read_def(path):
-    """Return the DEF's units, die box and each rail's vertical M9 straps as (x, y0, y1) in um."""
+    """Return the DEF's units, die box and each rail's vertical M9 straps as (x, y0, y1, width) in um."""
     text = path.read_text()
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
     die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
@@ -39,7 +39,7 @@ def read_def(path):
             if x0 != x1:
                 continue
             low, high = sorted((int(y0), int(y1)))
-            straps[name].append((int(x0) / scale, low / scale, high / scale))
+            straps[name].append((int(x0) / scale, low / scale, high / scale, int(width) / scale))
     for rail, found in straps.items():
         if not found:
             sys.exit(f"bump_sources: no vertical {LAYER} straps on {rail} in {path}")
@@ -48,8 +48,15 @@ def read_def(path):
 
 
 def pad_columns(xs, first):
-    """Every second strap from index first, one bump column per 50 um."""
-    return xs[first::2]
+    """One bump column per 50 um, on the strap nearest each 50 um step from the first column."""
+    step = xs[1] - xs[0]
+    start = xs[0] + first * PITCH / 2
+    columns = []
+    target = start
+    while target <= xs[-1] + step / 2:
+        columns.append(min(xs, key=lambda x: abs(x - target)))
+        target += PITCH
+    return sorted(set(columns))
 
 
 def main():
@@ -64,9 +71,9 @@ def main():
     # Lay the bumps out as a checkerboard
     # Each rail has a column on every second strap of its own (50 um apart), and its rows are
     # 50 um apart; VSS sits half a pitch from VDD in both directions.
-    xs = {rail: sorted({x for x, _, _ in straps[rail]}) for rail in RAILS}
-    y_low = max(min(y0 for _, y0, _ in straps[rail]) for rail in RAILS)
-    y_high = min(max(y1 for _, _, y1 in straps[rail]) for rail in RAILS)
+    xs = {rail: sorted({x for x, _, _, _ in straps[rail]}) for rail in RAILS}
+    y_low = max(min(y0 for _, y0, _, _ in straps[rail]) for rail in RAILS)
+    y_high = min(max(y1 for _, _, y1, _ in straps[rail]) for rail in RAILS)
     span = y_high - y_low - PAD
     rows = int((span - PITCH / 2) // PITCH) + 1
     y_first = y_low + PAD / 2 + (span - (rows - 1) * PITCH - PITCH / 2) / 2
@@ -76,16 +83,19 @@ def main():
     }
 
     # Feed each pad on the straps of its rail under it
+    # A strap wider than two feed boxes gets a column of points near each edge as well.
     sources = {}
     for rail in RAILS:
         points = []
         for center_x, center_y in centers[rail]:
-            under = [(x, y0, y1) for x, y0, y1 in straps[rail] if abs(x - center_x) <= PAD / 2]
-            for x, y0, y1 in under:
-                for offset in (-PAD * 3 / 8, 0.0, PAD * 3 / 8):
-                    y = center_y + offset
-                    if y0 <= y <= y1:
-                        points.append((x, y))
+            under = [strap for strap in straps[rail] if abs(strap[0] - center_x) <= PAD / 2]
+            for x, y0, y1, width in under:
+                x_offsets = (0.0,) if width < 3.2 else (-(width / 2 - 0.8), 0.0, width / 2 - 0.8)
+                for x_offset in x_offsets:
+                    for y_offset in (-PAD * 3 / 8, 0.0, PAD * 3 / 8):
+                        y = center_y + y_offset
+                        if y0 <= y <= y1:
+                            points.append((x + x_offset, y))
         if not points:
             sys.exit(f"bump_sources: no {rail} pad lies over a {rail} strap")
         sources[rail] = sorted(set(points))
