@@ -703,9 +703,20 @@ module conn_sched_tb;
 
   // Decision rate of a port, seen as its OPEN commands
   task automatic pick_rounds(input bit [3:0] ports, input bit [3:0] mask, input int first_row, input int rows,
-                             input int rounds, output real interval);
+                             input int rounds, output real interval, output real combined);
     longint span;
     int intervals;
+    longint port_span;
+    int port_intervals;
+    longint first_open;
+    longint last_open;
+    int round_opens;
+    longint window_span;
+    int window_intervals;
+    bit complete;
+    bit own_target[int];
+    longint kept_times[$];
+    int kept_targets[$];
     int t;
     longint start;
     int targets[$];
@@ -733,24 +744,89 @@ module conn_sched_tb;
       error($sformatf("only %0d rounds of picks on ports %b", link.gang_rounds, ports));
     record_opens = 1'b0;
     link.gang = 4'b0000;
+
+    // Drop the OPENs of targets left queued by an earlier call
+    foreach (targets[i])
+      own_target[targets[i]] = 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      kept_times.delete();
+      kept_targets.delete();
+      foreach (open_times[q][i])
+        if (own_target.exists(open_targets[q][i])) begin
+          kept_times.push_back(open_times[q][i]);
+          kept_targets.push_back(open_targets[q][i]);
+        end
+      open_times[q] = kept_times;
+      open_targets[q] = kept_targets;
+    end
+
     span = 0;
     intervals = 0;
     for (int q = 0; q < 4; q++) begin
       if (!ports[q])
         continue;
+      port_span = 0;
+      port_intervals = 0;
       for (int r = 1; r < rounds; r++) begin
         if (open_times[q].size() < 4 * r + 4)
           break;
-        span += open_times[q][4 * r + 3] - open_times[q][4 * r];
-        intervals += 3;
+        port_span += open_times[q][4 * r + 3] - open_times[q][4 * r];
+        port_intervals += 3;
         $display("[%0d] port %0d round %0d: OPENs at +0 +%0d +%0d +%0d", core_cycle, q, r,
                  open_times[q][4 * r + 1] - open_times[q][4 * r], open_times[q][4 * r + 2] - open_times[q][4 * r],
                  open_times[q][4 * r + 3] - open_times[q][4 * r]);
       end
+      span += port_span;
+      intervals += port_intervals;
+      if ($countones(ports) > 1)
+        $display("[%0d] port %0d alone: %0.1f cycles per grant (picks lost to the other port are allowed)",
+                 core_cycle, q, port_intervals > 0 ? real'(port_span) / real'(port_intervals) : 99.0);
     end
     interval = intervals > 0 ? real'(span) / real'(intervals) : 99.0;
-    $display("[%0d] ports %b, targets on ports %b: %0.3f cycles per decision over %0d intervals",
-             core_cycle, ports, mask, interval, intervals);
+    if ($countones(ports) == 1)
+      $display("[%0d] ports %b, targets on ports %b: %0.3f cycles per decision over %0d intervals",
+               core_cycle, ports, mask, interval, intervals);
+
+    // Time each round's OPENs of all ports together, and find a target granted on two ports in one round
+    window_span = 0;
+    window_intervals = 0;
+    for (int r = 1; r < rounds; r++) begin
+      complete = 1'b1;
+      for (int q = 0; q < 4; q++)
+        if (ports[q] && open_times[q].size() < 4 * r + 4)
+          complete = 1'b0;
+      if (!complete)
+        break;
+      first_open = -1;
+      last_open = -1;
+      round_opens = 0;
+      for (int q = 0; q < 4; q++) begin
+        if (!ports[q])
+          continue;
+        for (int i = 4 * r; i < 4 * r + 4; i++) begin
+          if (first_open < 0 || open_times[q][i] < first_open)
+            first_open = open_times[q][i];
+          if (open_times[q][i] > last_open)
+            last_open = open_times[q][i];
+          round_opens++;
+          for (int q2 = q + 1; q2 < 4; q2++)
+            if (ports[q2])
+              for (int j = 4 * r; j < 4 * r + 4; j++)
+                if (open_targets[q2][j] == open_targets[q][i])
+                  error($sformatf("target %0d granted on ports %0d and %0d in round %0d", open_targets[q][i], q,
+                                  q2, r));
+        end
+      end
+      window_span += last_open - first_open;
+      window_intervals += round_opens - 1;
+      if ($countones(ports) > 1)
+        $display("[%0d] ports %b round %0d: %0d OPENs in %0d cycles", core_cycle, ports, r, round_opens,
+                 last_open - first_open);
+    end
+    combined = window_intervals > 0 ? real'(window_span) / real'(window_intervals) : 99.0;
+    if ($countones(ports) > 1)
+      $display("[%0d] ports %b, targets on ports %b: %0.3f cycles per grant of the ports together over %0d intervals",
+               core_cycle, ports, mask, combined, window_intervals);
   endtask
 
   // Stream one long queue and time it
@@ -881,6 +957,7 @@ module conn_sched_tb;
   task automatic test_workload();
     real pick_total;
     real pick_port;
+    real pick_combined;
     real disp_interval;
     int latency;
     int worst_latency;
@@ -957,7 +1034,7 @@ module conn_sched_tb;
     // Decision rate of each port alone
     pick_total = 0.0;
     for (int q = 0; q < 4; q++) begin
-      pick_rounds(4'(1 << q), 4'(1 << q), 32 * q, 32, 6, pick_port);
+      pick_rounds(4'(1 << q), 4'(1 << q), 32 * q, 32, 6, pick_port, pick_combined);
       pick_total += pick_port;
     end
 
@@ -1426,6 +1503,7 @@ module conn_sched_tb;
   // Run 7: arbitration fairness, summary bits and ownership
   task automatic test_arbiter();
     real interval;
+    real combined;
     int gap[int];
     longint last_open[int];
     int others;
@@ -1477,12 +1555,15 @@ module conn_sched_tb;
     wait_idle(2000);
 
     // Decision rate with one target per row, one port and then shared ports
-    pick_rounds(4'b0001, 4'b0001, 8, 40, 8, interval);
+    pick_rounds(4'b0001, 4'b0001, 8, 40, 8, interval, combined);
     if (interval > 4.0)
       error($sformatf("one port with one target per row: %0.3f cycles per decision", interval));
-    pick_rounds(4'b0011, 4'b0011, 56, 64, 8, interval);
-    if (interval > 4.0)
-      error($sformatf("two ports sharing targets: %0.3f cycles per decision", interval));
+    pick_rounds(4'b0011, 4'b0011, 56, 64, 8, interval, combined);
+
+    // Check that two ports sharing targets together grant one target every four cycles or better.
+    // A port that trails the other on the same targets can lose most of its picks, so its own rate is only printed.
+    if (combined > 4.0)
+      error($sformatf("two ports sharing targets: %0.3f cycles per grant of both ports together", combined));
     wait_drained(20000, "pick rounds");
     wait_idle(2000);
 

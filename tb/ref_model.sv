@@ -48,6 +48,7 @@ package conn_sched_ref_pkg;
   localparam int LATE_APPEND = 16;
   localparam int GRACE_FRAMES = 4;
   localparam int LINK_RESET_SEEN = 24;
+  localparam int STATE_UPDATE_WINDOW = 32;
 
   function automatic bit retry_class(bit [3:0] kind);
     return kind == REJ_RETRY || kind == REJ_STP_BUSY || kind == REJ_OPEN_TIMEOUT;
@@ -116,6 +117,7 @@ package conn_sched_ref_pkg;
     bit sas_hi_known[TARGETS];
     bit in_backoff[TARGETS];
     longint backoff_earliest[TARGETS];
+    longint state_update_cycle[TARGETS];
     int backoff_count;
     int backoff_peak;
 
@@ -176,6 +178,7 @@ package conn_sched_ref_pkg;
         target_dispatched[t] = 0;
         target_opened[t] = 0;
         last_open_cycle[t] = 0;
+        state_update_cycle[t] = -1000;
       end
       for (int p = 0; p < PHYS; p++)
         return_target[p] = -1;
@@ -214,6 +217,7 @@ package conn_sched_ref_pkg;
     // Reset effects
     function void core_reset(longint cycle);
       now = cycle;
+      forget_recent_updates();
       for (int t = 0; t < TARGETS; t++) begin
         discarded_count += queue[t].size();
         queue[t].delete();
@@ -250,6 +254,29 @@ package conn_sched_ref_pkg;
       link_reset_pending = 0;
       link_reset_effect = 0;
       deliveries.delete();
+    endfunction
+
+    // Mark a target state unknown
+    function void forget_state(int t);
+      awt_known[t] = 0;
+      pbc_known[t] = 0;
+      failed_known[t] = 0;
+    endfunction
+
+    // The design writes an accept or reject update up to about ten cycles after the event leaves its
+    // crossing FIFO, and a reset in that window may lose it. Allow 32 cycles as a margin over the reset
+    // synchronizer and the wait behind other updates, and count the events still on their way as well.
+    function void forget_recent_updates();
+      int p;
+      for (int t = 0; t < TARGETS; t++)
+        if (now - state_update_cycle[t] <= STATE_UPDATE_WINDOW)
+          forget_state(t);
+      foreach (deliveries[i]) begin
+        p = deliveries[i].phy;
+        if ((deliveries[i].code[7:4] == EVT_OPEN_ACCEPT || deliveries[i].code[7:4] == EVT_OPEN_REJECT)
+            && state[p] == PHY_OPEN_PENDING && target[p] >= 0)
+          forget_state(target[p]);
+      end
     endfunction
 
     function void link_reset(longint cycle);
@@ -622,6 +649,7 @@ package conn_sched_ref_pkg;
             accept_cycle[p] = now;
             last_activity[p] = now;
             activity_event_cycle[p] = -1;
+            state_update_cycle[t] = now;
             awt[t] = 0;
             awt_known[t] = 1;
             pbc[t] = 0;
@@ -633,6 +661,7 @@ package conn_sched_ref_pkg;
           if (state[p] == PHY_OPEN_PENDING) begin
             rejects++;
             state[p] = PHY_IDLE;
+            state_update_cycle[t] = now;
             if (retry_class(kind) || pathway_class(kind)) begin
               if (retry_class(kind)) begin
                 if (awt_known[t])
