@@ -1558,6 +1558,10 @@ module conn_sched_tb;
     pick_rounds(4'b0001, 4'b0001, 8, 40, 8, interval, combined);
     if (interval > 4.0)
       error($sformatf("one port with one target per row: %0.3f cycles per decision", interval));
+
+    // Drain the one-port targets, so that both ports start the shared rounds on their own targets
+    wait_drained(20000, "one-port pick rounds");
+    wait_idle(2000);
     pick_rounds(4'b0011, 4'b0011, 56, 64, 8, interval, combined);
 
     // Check that two ports sharing targets together grant one target every four cycles or better.

@@ -169,21 +169,20 @@ package link_model_pkg;
       push(p, code, 0);
     endfunction
 
-    // Answer every phy of a port at once
+    // Answer all phys of the ganged ports in one cycle, once every one of them has its OPEN pending, so that ports
+    // sharing targets start each round in step.
     function void gang_step();
-      bit all;
+      if (gang == 4'b0000)
+        return;
+      for (int p = 0; p < PHYS; p++)
+        if (gang[p / 4] && (state[p] != LINK_OPEN_PENDING || pending[p].size() != 0))
+          return;
       for (int port = 0; port < 4; port++) begin
         if (!gang[port])
           continue;
-        all = 1;
+        gang_rounds++;
         for (int p = 4 * port; p < 4 * port + 4; p++)
-          if (state[p] != LINK_OPEN_PENDING || pending[p].size() != 0)
-            all = 0;
-        if (all) begin
-          gang_rounds++;
-          for (int p = 4 * port; p < 4 * port + 4; p++)
-            answer(p, {4'h2, gang_kind});
-        end
+          answer(p, {4'h2, gang_kind});
       end
     endfunction
 
