@@ -517,7 +517,7 @@ module dispatch #(
       in_eoq = eoq_valid_q & (eoq_phy_q == 4'(q));
       in_output = out_valid_q & (out_q[78:75] == 4'(q));
       for (int e = 0; e < 2; e++) begin
-        if (skid_count_q > 2'(e) && skid_q[1'(int'(skid_read_pointer_q) + e)][78:75] == 4'(q)) begin
+        if (skid_count_q > 2'(e) && skid_q[1'(skid_read_pointer_q + 1'(e))][78:75] == 4'(q)) begin
           in_output = 1'b1;
         end
       end

@@ -907,7 +907,7 @@ module queue_mgr #(
       assert (!(park_valid && !queued_view(park_target)));
       for (int i = 0; i < PARK_DEPTH; i++) begin
         if (3'(i) < park_count_q) begin
-          assert (!(grant && park_entry_q[2'(int'(park_read_pointer_q) + i)][14:4] == candidate_target));
+          assert (!(grant && park_entry_q[2'(park_read_pointer_q + 2'(i))][14:4] == candidate_target));
         end
       end
       for (int q = 0; q < 16; q++) begin
