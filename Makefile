@@ -8,7 +8,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 include flow/flow.mk
 
-.PHONY: all lint docs reset_x function mutants coverage early model ci clean power_sources signoff
+.PHONY: all lint docs reset_x function mutants coverage early model ci clean power_sources signoff picture
 
 all: function
 
@@ -50,9 +50,9 @@ ci: lint docs reset_x function check_cells check_floorplan early
 	@echo "== ci: done"
 
 # Full build to GDS and sign-off in both modes, outside CI
-FINAL_DB = $(FLOW_RESULTS)/6_final.odb
+FINAL_DB = $(ECO_RESULTS)/6_final.odb
 
-signoff: final views power_sources reset_x
+signoff: eco views power_sources reset_x
 	scripts/scan_shift.sh $(FINAL_DB)
 	python3 scripts/check_cells.py build/views/conn_sched.v
 	signoff run $(CONFIG) --out build/signoff/conn_sched
@@ -65,5 +65,12 @@ check_cells: synth
 check_floorplan: place
 
 # Bump feed points for the IR analysis, from the final DEF
-power_sources:
+power_sources: eco
 	python3 scripts/bump_sources.py
+
+# Layout picture of the routed block for the README
+PICTURE ?= runs/layout.png
+PYTHON_EXE ?= python3
+
+picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_RESULTS)/6_final.gds $(PICTURE) --width 1200

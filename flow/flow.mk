@@ -15,13 +15,18 @@ FLOW_DONT_USE := *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # Map to LVT and RVT only, so that SLVT enters later by swaps on critical paths.
 SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
-ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+ORFS_COMMON = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-	NUM_CORES=$(FLOW_THREADS) \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
 	$(if $(FLOW_VERILOG),VERILOG_FILES="$(FLOW_VERILOG)")
+ORFS = $(ORFS_COMMON) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: cells synth floorplan place cts grt route final views flow-clean check_cells check_floorplan
+# The timing ECO writes a variant of its own, which the views and the sign-off read
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/conn_sched/$(ECO_VARIANT)
+ORFS_ECO = $(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: cells synth floorplan place cts grt route final eco views flow-clean check_cells check_floorplan
 
 # Restricted cell list
 cells: $(PLATFORM_COPY)/config.mk
@@ -52,23 +57,31 @@ route: grt
 final: route
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
 
+# Timing ECO on the routed database, then fill, final report and GDS
+eco: final $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco.tcl
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_SOURCE=$(FLOW_RESULTS)
+	$(ORFS_ECO) do-finish
+	$(ORFS_ECO) do-gds
+
 # Hand-off views
 # The kit's extraction rules hold one RC corner, so both corners get the same parasitics.
 VIEWS ?= $(FLOW_ROOT)/build/views
 VIEW_CORNERS := slow fast
 
-views: final
+views: eco
 	mkdir -p $(VIEWS)
 	for mode in func shift; do \
-		$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
+		$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
 			VIEW_JOB=sdc VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS) || exit 1; \
 	done
 	for corner in $(VIEW_CORNERS); do \
-		$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+		$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			VIEW_JOB=model VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" VIEWS_DIR=$(VIEWS) || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/conn_sched.gds
-	for corner in $(VIEW_CORNERS); do cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/conn_sched_$$corner.spef; done
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/conn_sched.gds
+	for corner in $(VIEW_CORNERS); do cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/conn_sched_$$corner.spef; done
 	ls -l $(VIEWS)
 
 # Checks

@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-DEFAULT_DEF = ROOT / "build/flow/results/asap7/conn_sched/base/6_final.def"
+DEFAULT_DEF = ROOT / "build/flow/results/asap7/conn_sched/eco/6_final.def"
 DEFAULT_OUTPUT = ROOT / "signoff/conn_sched.power.toml"
 
 PITCH = 50.0

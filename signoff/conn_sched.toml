@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/conn_sched/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/conn_sched/base/6_final.odb"
-gds = "build/flow/results/asap7/conn_sched/base/6_final.gds"
+odb = "build/flow/results/asap7/conn_sched/eco/6_final.odb"
+gds = "build/flow/results/asap7/conn_sched/eco/6_final.gds"
 
 # restricted cell list
 [platform]
