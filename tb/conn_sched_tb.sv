@@ -701,6 +701,311 @@ module conn_sched_tb;
     csr_write_reg(REG_BACKOFF, {8'h0, backoff});
   endtask
 
+  // Check that every scan_out bit follows scan_in of its chain on the chain's clock
+  task automatic check_scan_ends();
+    bit [31:0] patterns[$] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5555_5555, 32'hAAAA_AAAA, 32'h0F0F_C3A5};
+    scan_en = 1'b1;
+    foreach (patterns[i]) begin
+      scan_in = patterns[i];
+      #(REG_PERIOD + 4.0);
+      if (scan_out !== patterns[i])
+        error($sformatf("scan_out %h after scan_in %h was held for a register clock period", scan_out,
+                        patterns[i]));
+    end
+    scan_in = '0;
+    scan_en = 1'b0;
+    $display("[%0d] scan chain ends checked with %0d patterns", core_cycle, patterns.size());
+  endtask
+
+  // Write and read back every bit of the core registers
+  task automatic check_config_registers();
+    bit [31:0] patterns[$] = '{32'hFFFF_FFFF, 32'h5555_5555, 32'hAAAA_AAAA};
+    bit [31:0] data;
+    foreach (patterns[i]) begin
+      csr_write_reg(REG_INACT_TIME, patterns[i] & 32'h0000_FFFF);
+      csr_write_reg(REG_MAX_CONNECT, patterns[i] & 32'h000F_FFFF);
+      csr_write_reg(REG_BACKOFF, patterns[i] & 32'h00FF_FFFF);
+      csr_read_reg(REG_INACT_TIME, data);
+      csr_read_reg(REG_MAX_CONNECT, data);
+      csr_read_reg(REG_BACKOFF, data);
+    end
+    $display("[%0d] core registers read back", core_cycle);
+  endtask
+
+  // Write and read back one SAS address in each bank of 256 targets
+  task automatic check_sas_banks();
+    bit [31:0] data;
+    fast_register_clock();
+    for (int b = 0; b < 8; b++) begin
+      csr_write_reg(REG_SAS + 16'(2 * (256 * b + 77)), 32'hA5A5_0000 | b);
+      csr_write_reg(REG_SAS + 16'(2 * (256 * b + 77) + 1), 32'h5A5A_0000 | b);
+    end
+    for (int b = 0; b < 8; b++) begin
+      csr_read_reg(REG_SAS + 16'(2 * (256 * b + 77)), data);
+      csr_read_reg(REG_SAS + 16'(2 * (256 * b + 77) + 1), data);
+    end
+    normal_register_clock();
+    $display("[%0d] SAS addresses read back in every bank", core_cycle);
+  endtask
+
+  // Wait until every phy has an OPEN pending
+  task automatic wait_all_pending(input int limit, input string what);
+    longint start;
+    bit all;
+    start = core_cycle;
+    forever begin
+      all = 1'b1;
+      for (int p = 0; p < PHYS; p++)
+        if (model.state[p] != PHY_OPEN_PENDING)
+          all = 1'b0;
+      if (all)
+        break;
+      @(posedge core_clk);
+      if (core_cycle - start > limit) begin
+        error($sformatf("%s: not every phy has an OPEN pending after %0d cycles", what, limit));
+        for (int p = 0; p < PHYS; p++)
+          $display("  phy %0d: %s target %0d ready %0b", p, model.state[p].name(), model.target[p], model.ready[p]);
+        return;
+      end
+    end
+    $display("[%0d] %s: an OPEN pending on every phy", core_cycle, what);
+  endtask
+
+  // Wait until every phy has an open connection and every frame has left
+  task automatic wait_all_open(input int limit, input string what);
+    longint start;
+    bit all;
+    start = core_cycle;
+    forever begin
+      all = model.outstanding == 0;
+      for (int p = 0; p < PHYS; p++)
+        if (model.state[p] != PHY_OPEN)
+          all = 1'b0;
+      if (all)
+        break;
+      @(posedge core_clk);
+      if (core_cycle - start > limit) begin
+        error($sformatf("%s: not every phy has an open connection after %0d cycles", what, limit));
+        for (int p = 0; p < PHYS; p++)
+          $display("  phy %0d: %s target %0d ready %0b", p, model.state[p].name(), model.target[p], model.ready[p]);
+        return;
+      end
+    end
+  endtask
+
+  // Take an OPEN, an OPEN ended without an answer and a fatal reject on every phy
+  task automatic every_phy_rejects();
+    int kinds[16] = '{2, 3, 4, 5, 6, 8, 10, 11, 12, 13, 14, 15, 2, 3, 4, 5};
+    int t;
+    int opens_before;
+    longint start;
+
+    // Write every target-state field with all bits set
+    fast_register_clock();
+    for (int i = 0; i < PHYS; i++)
+      write_target(800 + i, ~64'(i), 16'hFFFF, 8'hFF, 4'hF, 1'b0);
+    normal_register_clock();
+
+    // Hold one OPEN on each phy
+    for (int i = 0; i < PHYS; i++) begin
+      t = 800 + i;
+      target_mask[t] = 4'(1 << (i / 4));
+      link.held[t] = 1'b1;
+      add_frames(t, 2);
+    end
+    wait_all_pending(3000, "all-ones target state");
+
+    // End every OPEN without an answer, then wait for the next OPEN on every phy
+    opens_before = model.opens;
+    for (int p = 0; p < PHYS; p++) begin
+      link.clear_phy(p);
+      link.inject(p, p % 2 == 0 ? 8'h40 : 8'h30);
+    end
+    start = core_cycle;
+    while (model.opens < opens_before + PHYS && core_cycle - start < 3000)
+      @(posedge core_clk);
+    wait_all_pending(3000, "OPENs after CLOSED or BREAK");
+
+    // Reject every OPEN with a fatal kind, then offer the failed targets again
+    for (int i = 0; i < PHYS; i++) begin
+      t = 800 + i;
+      link.dead[t] = kinds[i];
+      link.held.delete(t);
+    end
+    wait_drained(4000, "fatal rejects on every phy");
+    wait_idle(2000);
+    for (int i = 0; i < PHYS; i++)
+      csr_expect(REG_TSTATE + 16'(2 * (800 + i)), 32'h1000_0000, 32'h1000_0000,
+                 $sformatf("target %0d failed by a reject on phy %0d or its neighbours", 800 + i, i));
+    for (int i = 0; i < PHYS; i++)
+      add_frame(800 + i);
+    wait_drained(4000, "failed targets after rejects on every phy");
+    wait_idle(2000);
+
+    // Restore the targets
+    fast_register_clock();
+    for (int i = 0; i < PHYS; i++) begin
+      link.dead.delete(800 + i);
+      csr_write_reg(REG_TSTATE + 16'(2 * (800 + i)), 32'h0800_0000);
+    end
+    normal_register_clock();
+    for (int i = 0; i < PHYS; i++)
+      add_frames(800 + i, 2);
+    wait_drained(4000, "restored targets");
+    wait_idle(2000);
+  endtask
+
+  // End a connection on every phy by CLOSED one link cycle behind ACTIVITY, after 0 to 7 single events
+  task automatic event_pairs();
+    int t;
+    int singles;
+    csr_write_reg(REG_INACT_TIME, 32'd4000);
+    prepare_targets(960, 16, 1);
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < PHYS; i++) begin
+        t = 960 + i;
+        target_mask[t] = 4'(1 << (i / 4));
+        add_frame(t, 1'b0, 1'b1);
+      end
+      wait_all_open(3000, $sformatf("event pairs, round %0d", round));
+      for (int p = 0; p < PHYS; p++) begin
+        singles = (round + p) % 8;
+        link.clear_phy(p);
+        for (int k = 0; k < singles; k++)
+          link.push(p, 8'h50, 4 * k);
+        link.push(p, 8'h50, 4 * singles);
+        link.push(p, 8'h30, 4 * singles);
+      end
+      wait_core(300);
+      wait_idle(2000);
+    end
+    csr_write_reg(REG_INACT_TIME, 32'd100);
+    for (int p = 0; p < PHYS; p++)
+      csr_expect(REG_PHY_STATUS + 16'(p), 32'h0, 32'h1, $sformatf("phy %0d released its target after CLOSED", p));
+    $display("[%0d] connections ended by event pairs on every phy", core_cycle);
+  endtask
+
+  // Check the round-robin order of port 0 while its only ready phy is busy through most picks
+  task automatic round_robin_one_phy();
+    int targets[$];
+    int dummy;
+    int position;
+    int last;
+    longint start;
+    dummy = 1600;
+    for (int i = 0; i < 6; i++)
+      targets.push_back(16 * (7 + 13 * i) + (5 * i) % 16);
+    targets.push_back(dummy);
+    prepare_list(targets);
+    void'(targets.pop_back());
+    for (int p = 1; p < 4; p++)
+      link.inject(p, 8'h60);
+    wait_core(60);
+
+    // Keep phy 0 busy while the targets queue up
+    target_mask[dummy] = 4'b0001;
+    link.held[dummy] = 1'b1;
+    add_frame(dummy);
+    start = core_cycle;
+    while (!(model.state[0] == PHY_OPEN_PENDING && model.target[0] == dummy) && core_cycle - start < 2000)
+      @(posedge core_clk);
+    foreach (targets[i]) begin
+      target_mask[targets[i]] = 4'b0001;
+      add_frames(targets[i], 3, 1'b1, 1'b0);
+    end
+    wait_source_empty(400);
+    wait_core(40);
+    open_times[0].delete();
+    open_targets[0].delete();
+    record_opens = 1'b1;
+    link.held.delete(dummy);
+    wait_drained(8000, "round robin with one phy");
+    record_opens = 1'b0;
+
+    // Each grant must go to the next target after the last one granted
+    last = -1;
+    foreach (open_targets[0][i]) begin
+      position = -1;
+      foreach (targets[j])
+        if (targets[j] == open_targets[0][i])
+          position = j;
+      if (position < 0)
+        error($sformatf("port 0 granted target %0d, which has no frames", open_targets[0][i]));
+      else if (last >= 0 && position != (last + 1) % targets.size())
+        error($sformatf("port 0 granted target %0d after target %0d, expected target %0d", open_targets[0][i],
+                        targets[last], targets[(last + 1) % targets.size()]));
+      last = position;
+    end
+    if (open_targets[0].size() != 3 * targets.size())
+      error($sformatf("%0d OPENs on port 0 for %0d frames with close after", open_targets[0].size(),
+                      3 * targets.size()));
+    $display("[%0d] round robin with one ready phy: %0d grants in order", core_cycle, open_targets[0].size());
+    for (int p = 1; p < 4; p++)
+      link.up[p] = 1'b1;
+    phys_up(16'h000E);
+    wait_ready(16'h000F, 3000);
+  endtask
+
+  // Decision rate of one port when each search ends on the last row of a later group
+  task automatic pick_later_rows(input int port, input int rounds, output real interval);
+    int rows[4] = '{15, 47, 79, 111};
+    int targets[$];
+    longint start;
+    longint span;
+    int intervals;
+    int t;
+    for (int r = 0; r < rounds; r++)
+      for (int i = 0; i < 4; i++)
+        targets.push_back(16 * rows[i] + 4 * port + r);
+    prepare_list(targets);
+    open_times[port].delete();
+    open_targets[port].delete();
+    record_opens = 1'b1;
+    for (int r = 0; r < rounds; r++) begin
+      for (int i = 0; i < 4; i++) begin
+        t = 16 * rows[i] + 4 * port + r;
+        target_mask[t] = 4'(1 << port);
+        link.held[t] = 1'b1;
+        add_frame(t);
+      end
+      wait_source_empty(200);
+      wait_core(40);
+      if (r > 0) begin
+        for (int p = 4 * port; p < 4 * port + 4; p++)
+          link.answer_now(p, {4'h2, REJ_RETRY});
+      end
+      start = core_cycle;
+      while (open_times[port].size() < 4 * (r + 1) && core_cycle - start < 3000)
+        @(posedge core_clk);
+      if (open_times[port].size() < 4 * (r + 1)) begin
+        error($sformatf("only %0d OPENs on port %0d in %0d rounds", open_times[port].size(), port, r + 1));
+        break;
+      end
+      start = core_cycle;
+      while (!(model.state[4 * port] == PHY_OPEN_PENDING && model.state[4 * port + 1] == PHY_OPEN_PENDING
+               && model.state[4 * port + 2] == PHY_OPEN_PENDING && model.state[4 * port + 3] == PHY_OPEN_PENDING)
+             && core_cycle - start < 200)
+        @(posedge core_clk);
+    end
+    for (int p = 4 * port; p < 4 * port + 4; p++)
+      link.answer_now(p, {4'h2, REJ_RETRY});
+    foreach (targets[i])
+      link.held.delete(targets[i]);
+    record_opens = 1'b0;
+    span = 0;
+    intervals = 0;
+    for (int r = 1; r < rounds && open_times[port].size() >= 4 * r + 4; r++) begin
+      span += open_times[port][4 * r + 3] - open_times[port][4 * r];
+      intervals += 3;
+      $display("[%0d] port %0d later-row round %0d: OPENs at +0 +%0d +%0d +%0d", core_cycle, port, r,
+               open_times[port][4 * r + 1] - open_times[port][4 * r], open_times[port][4 * r + 2] - open_times[port][4 * r],
+               open_times[port][4 * r + 3] - open_times[port][4 * r]);
+    end
+    interval = intervals > 0 ? real'(span) / real'(intervals) : 99.0;
+    $display("[%0d] port %0d, every search ending on the last row of a later group: %0.3f cycles per decision",
+             core_cycle, port, interval);
+  endtask
+
   // Decision rate of a port, seen as its OPEN commands
   task automatic pick_rounds(input bit [3:0] ports, input bit [3:0] mask, input int first_row, input int rows,
                              input int rounds, output real interval, output real combined);
@@ -1611,6 +1916,17 @@ module conn_sched_tb;
     wait_drained(20000, "targets on every port");
     quiet_link();
     wait_idle(3000);
+
+    // Round-robin order with one ready phy, and the decision rate when searches end in later groups
+    round_robin_one_phy();
+    for (int q = 0; q < 4; q++) begin
+      pick_later_rows(q, 4, interval);
+      if (interval > 4.0)
+        error($sformatf("port %0d with searches ending on the last row of a later group: %0.3f cycles per decision",
+                        q, interval));
+    end
+    wait_drained(20000, "later-row picks");
+    wait_idle(2000);
     check_rest("after arbitration");
   endtask
 
@@ -1718,6 +2034,7 @@ module conn_sched_tb;
     wait_drained(20000, "saturating target state");
     wait_idle(2000);
     csr_expect(REG_TSTATE + 16'(2 * 761), 32'h0900_0000, 32'h1FFF_FFFF, "target state cleared by OPEN_ACCEPT");
+    every_phy_rejects();
     check_rest("after rejects");
   endtask
 
@@ -1784,7 +2101,12 @@ module conn_sched_tb;
     int owed;
     int t;
     string ending;
+    fork
+      check_scan_ends();
+    join_none
     startup(16'hFFFF);
+    check_config_registers();
+    check_sas_banks();
     configure(16'd100, 20'd300, 24'h004011);
     prepare_targets(900, 7, 1);
     prepare_targets(920, 31, 1);
@@ -1918,6 +2240,7 @@ module conn_sched_tb;
     wait_drained(8000, "backpressure");
     disp_ready_percent = 100;
     wait_idle(2000);
+    event_pairs();
     model.summary();
     if (model.close_reason[0] == 0 || model.close_reason[1] == 0 || model.close_reason[2] == 0)
       error("a close condition was not reached");

@@ -693,6 +693,9 @@ package conn_sched_ref_pkg;
             end_connection(p);
           end else if (state[p] == PHY_CANCEL_WAIT) begin
             state[p] = PHY_IDLE;
+          end else if (state[p] == PHY_OPEN_PENDING) begin
+            end_connection(p);
+            cancel_owed[p] = 1;
           end
         end
         EVT_BREAK: begin
