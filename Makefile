@@ -55,7 +55,7 @@ FINAL_DB = $(ECO_RESULTS)/6_final.odb
 signoff: eco views power_sources reset_x
 	scripts/scan_shift.sh $(FINAL_DB)
 	python3 scripts/check_cells.py build/views/conn_sched.v
-	signoff run $(CONFIG) --out build/signoff/conn_sched
+	signoff run $(CONFIG) --out build/signoff/conn_sched $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf build/*

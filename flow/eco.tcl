@@ -1,5 +1,10 @@
 # Timing ECO on the routed database
 
+# The ECO swaps cells between threshold-voltage flavours only. The flavours share one
+# footprint and one set of pin shapes, so no wire changes and the routed database stays
+# clean. Inserted buffers would need a detailed route, which on this block stopped on
+# DRT-1231 (a neighbour's pin lost its access point) after 48 minutes.
+
 source $::env(SCRIPTS_DIR)/load.tcl
 set source $::env(ECO_SOURCE)
 set target $::env(RESULTS_DIR)
@@ -14,7 +19,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source/6_final.spef
 }
 set block [ord::get_db_block]
-set_dont_use $::env(DONT_USE_CELLS)
 
 # Report the misses
 proc eco_report {stage} {
@@ -24,85 +28,115 @@ proc eco_report {stage} {
   report_tns
   report_check_types -max_slew -max_capacitance -violators
 }
-eco_report "before the repair"
+eco_report "before the swaps"
 
-# Record every instance as routed
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Find the twin of a cell in another flavour, if the cell list keeps it
+proc eco_twin {inst from to} {
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  set master [$master getName]
+  if {![regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" twin]} {
+    return ""
+  }
+  set cells [get_lib_cells -quiet */$twin]
+  if {[llength $cells] == 0} {
+    return ""
+  }
+  return [lindex $cells 0]
 }
 
-# Repair on the extracted wires
-# Take the fill out first, so that new buffers find room next to their loads.
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
-repair_timing -hold -hold_margin 5
+# Swap one instance and keep the swap only if setup stays met
+proc eco_swap {inst from to} {
+  set twin [eco_twin $inst $from $to]
+  if {$twin eq ""} {
+    return 0
+  }
+  set old [get_lib_cells -quiet */[[[sta::sta_to_db_inst $inst] getMaster] getName]]
+  replace_cell $inst $twin
+  if {[sta::worst_slack_cmd max] < 0} {
+    replace_cell $inst [lindex $old 0]
+    return 0
+  }
+  return 1
+}
 
-# Legalize only what the repair added or resized
-# Lock every cell that kept its master and place, so that nothing else moves.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Slow the hold paths
+# Move one data-path cell of each failing hold path one flavour up (SL to L, L to R), from
+# the launching register towards the endpoint, and time again. Names are taken before any
+# swap, since a swap frees the timer's paths. Clock cells and the capturing register stay.
+proc eco_path_cells {end} {
+  set names {}
+  set cells {}
+  set pins [[$end path] pins]
+  foreach pin [lrange $pins 1 end] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      break
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {$name ni $names} {
+      lappend names $name
+      lappend cells $cell
+    }
+  }
+  return [lreverse $cells]
+}
+
+set hold_swaps 0
+set tried [dict create]
+for {set round 0} {$round < 40} {incr round} {
+  set picks [dict create]
+  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -sort_by_slack] {
+    foreach cell [eco_path_cells $end] {
+      set name [get_full_name $cell]
+      if {![dict exists $tried $name]} {
+        dict set picks $name $cell
+        break
+      }
+    }
+  }
+  if {[dict size $picks] == 0} {
+    break
+  }
+  dict for {name cell} $picks {
+    dict set tried $name 1
+    if {[eco_swap $cell SL L] || [eco_swap $cell L R]} {
+      incr hold_swaps
+    }
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+puts "eco: $hold_swaps swaps for hold in $round rounds"
 
-# Reroute every net whose pins changed or moved
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+# Speed up the drivers of slow edges
+# Move each driver of a pin over its slew limit one flavour down (R to L, L to SL).
+set slew_swaps 0
+set report $::env(REPORTS_DIR)/7_eco_slew.rpt
+report_check_types -max_slew -violators > $report
+set violators {}
+foreach line [split [read [set file [open $report]]] "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+    lappend violators $name
+  }
+}
+close $file
+foreach name $violators {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    if {[eco_swap $cell R L] || [eco_swap $cell L SL]} {
+      incr slew_swaps
     }
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    incr added
-  }
-}
-puts "eco: $added cells added, [dict size $touched] nets to reroute"
-global_route -end_incremental
+puts "eco: $slew_swaps swaps for slew"
 
-# Route the changes and fill the rows again
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set fill_masters {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_(L|R|SL)$} [$master getName]]} {
-      lappend fill_masters [$master getName]
-    }
-  }
-}
-filler_placement $fill_masters
-check_placement
-global_connect
-
-# Report on the estimate of the new wires and save
-estimate_parasitics -global_routing
-eco_report "after the repair, new wires estimated"
+# Save the routed block with its new masters
+eco_report "after the swaps"
 write_db $target/5_route.odb
 write_sdc -no_timestamp $target/5_route.sdc
