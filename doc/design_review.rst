@@ -5,8 +5,8 @@ Design review
 The architecture was reviewed before any design work, from the requirements and the
 plan alone and independently of their authors, by working concrete cases through the
 plan and recomputing its budgets. Only faults shown by a failing case were kept, and
-the plan was then fixed. Rows 1 to 13 come from that review, and rows 14 to 19 from a second
-reading of the fixed plan. A serious case loses or duplicates frames, stalls traffic
+the plan was then fixed. Rows 1 to 13 come from that review, rows 14 to 19 from a second
+reading of the fixed plan, and rows 20 and 21 from the first sign-off of the routed block. A serious case loses or duplicates frames, stalls traffic
 or misses a requirement. The fixes are described in *Connection scheduler
 specification* and the visible behaviour in *Connection scheduler interface*.
 
@@ -98,6 +98,14 @@ specification* and the visible behaviour in *Connection scheduler interface*.
     hold every backed-off target.                       pass in the target-state word, and a
                                                         sweep over all 2,048 words in spare
                                                         cycles that restores eligibility.
+20  A sweep visit holds the target-state      minor     A visit is a read alone, and an         run arbiter (one port
+    port for a read and a write cycle, so a             expired word gets a read-modify-write   at 4.000 cycles per
+    grant read waits behind the lowest                  of its own (backoff and sweep).         decision), run backoff
+    client, and a pass takes 4,096 cycles.
+21  The register acknowledge is a gate of     serious   The acknowledge is a flop ahead of its  sign-off crossings
+    two core flops ahead of its                         synchronizer.                           check, runs reg_reset
+    synchronizer, and can glitch when a                                                         and reset_sweep
+    register port reset drops the request.
 ==  ========================================  ========  ======================================  ========================
 
 The review also recomputed and found sound the macro area of 20,273 um2 and the
