@@ -27,5 +27,5 @@ The floorplan check was then extended to supply pins, and it failed on this data
 The buffers that placement repair adds get no supply connection until the final report. Placement
 repair now ends with ``global_connect``, and run P2 shows 0 unconnected supply pins.
 
-.. image:: place_p1.png
+The layout picture of P1 was replaced by that of the routed P4.
    :width: 480

@@ -19,6 +19,11 @@ P3      ``33adad9``                 clock tree   +0.1        0           +9.3   
 P4      ``79ea73c``                 placement    +16.5       0           -11.3     not run    n/a    64,581      8,951
 P4      ``79ea73c``                 clock tree   +0.4        0           +13.1     not run    n/a    not read    not read
 P4      ``79ea73c``                 global rte   +0.4        0           +13.1     0          n/a    73,558      not read
+P4      ``79ea73c``                 routed       +2.9        0           -1.9      0          0      73,558      9,710
+P4      P4's database, ``4d8448c``  ECO          +2.9        0           +0.6      0          n/a    73,558      not read
+P5      ``9d51b97``                 clock tree   -0.1        not read    +10.8     not run    n/a    not read    not read
+P6      ``0b947e4``                 global rte   +2.6        0           +14.8     0          n/a    73,817      not read
+P7      ``e036094``                 global rte   +0.07       0           +13.4     0          n/a    73,896      not read
 ======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
 
 The cell count of P4 at global route includes the tap cells.
@@ -31,3 +36,7 @@ Records
 * P3: placement after the RTL timing fixes
 * B1: clock tree and first routing
 * P4: placement with gaps in the macro stacks
+* P4 routed: first routed block and full sign-off
+* P5 and P6: runs stopped before detailed routing
+* P7: the current RTL (``bd009fb``) with the new grid; it reached global routing and its detailed
+  route was not run

@@ -5,70 +5,67 @@ frame descriptors for up to 2,048 targets, picks targets round robin for four wi
 on the phys of each port, streams each target's frames to the dispatch bus and closes the connection again.
 It is built flat in ASAP7 with a restricted cell list, at 825 MHz, with 20 SRAM macros.
 
-![placed block, run P1: macro columns in grey, cells coloured by unit](runs/place_p1.png)
+![routed block, run P4: metal layers M2 to M7, macro columns with their M4 pins and power straps](runs/layout_p4.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column; the runs are recorded in `runs/`. Setup is at SS
-(0.63 V, 100 C) with 5% OCV and 30 ps uncertainty; clocks are ideal before the clock tree.
+Figures come from the runs named in the last column; the runs are recorded in `runs/`. The routed
+figures are from P4 (commit `79ea73c`, RTL as in `1d588d4`) and its sign-off run with the configuration of
+commit `9d51b97`. The RTL has changed since (commits `3fad0cd` and `bd009fb`), so they describe the
+previous RTL. Setup is at SS with 5% OCV and 30 ps uncertainty, hold at FF.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 825 MHz (1,212 ps) at SS | placed +16.5 ps (ideal clocks); at global route +0.35 ps, TNS 0; not yet detail-routed | P4, commit `79ea73c` |
-| hold | met at FF | at global route +13.1 ps; not yet detail-routed | P4 |
-| size | about 50,000 instances after scan | 66,364 after scan, 64,581 placed | P4 |
-| memories | 20 SRAM macros | 20: 4 + 8 `fakeram_256x64`, 4 `fakeram7_256x32`, 3 `fakeram7_2048x39`, 1 `fakeregfile_128x64` | P4 |
-| utilization | 56% at the floorplan | 56.0% (cells and macros over the core) | P4 |
-| outline | 1.2 to 1 | die 254.664 x 212.220 um, core 249.480 x 207.900 um | P4 |
-| banned cells | 0 | 0 (synthesized and placed netlists) | P4 |
-| SLVT share | at most 28% | 0.24% placed (157 cells) | P4 |
-| enqueue | one descriptor every 2 cycles | `enq_interval` 1.994 | bench, commit `1d588d4` |
-| dispatch | one per cycle | `disp_interval` 1.000 | bench |
-| pick | one decision per port every 4 cycles | `pick_interval` 3.567 | bench |
-| OPEN_ACCEPT to dispatch | at most 6 cycles | `accept_to_dispatch` 4 | bench |
-| coverage | 90% of lines and branches | 99.4% and 98.8% | RTL of `0dfb4ab` |
-| IR drop, power, DRC, LVS, routed timing | as the specification | not measured yet | |
+| clock | 825 MHz (1,212 ps) at SS | setup +2.9 ps func SS, +230.9 TT, +332.5 FF; shift +207.1 SS | P4 sign-off |
+| hold | met at FF | -1.9 ps func and shift FF (3 endpoints), +12.5 SS, +7.6 TT; +0.61 ps after the ECO stage on the same database, not signed off | P4 |
+| size | about 50,000 instances after scan | 66,364 after scan, 73,558 placed after the tree and repair | P4 |
+| memories | 20 SRAM macros | 20 | P4 |
+| outline | 56% of the core, 1.2 to 1 | die 254.664 x 212.220 um (54,045 um2), core 249.480 x 207.900 um; utilization 58.3% routed | P4 |
+| routing | clean | 0 router violations, 0 antenna violations, DRC 0 (65,756 markers in 18 rules that stock blocks break, not judged), LVS clean | P4 sign-off |
+| banned cells | 0 | 0 | P4 |
+| SLVT share | at most 28% | 0.24% placed | P4 |
+| IR drop | 2% per rail | 4.85% VDD, 4.37% VSS (fails; new grid in `0b947e4`) | P4 sign-off |
+| power | reported | 106.6 mW at TT, 91.5 mW of it in macros | P4 sign-off |
+| clock slew, port skew | 60 ps at TT, 5% or 30 ps | 43.2 ps, 37.1 ps (clocks check passed) | P4 sign-off |
+| enqueue, dispatch, pick, accept to dispatch | 2, 1, 4 cycles, 6 cycles | 1.995, 1.000, 3.867, 4 | bench at `ee08288` |
+| coverage | 90% of lines and branches | 99.6% and 99.0% | P4 sign-off |
+| mutants | 26 of 30, 14 of 20 | 20 of 30 (fails), control draw passed | function run at `bd009fb` |
 
 ## Status
 
-Sign-off is not reached, and the block is not signed off. The figures above come from the runs and
-commits named in the table; the testbench figures hold for every commit from `1d588d4` on.
+The block is not signed off. RTL freeze is not declared, since the last runs called for RTL changes.
 
 Closed:
-- specification, interface, design review (19 cases, each with its fix and covering run) and integration
-  notes in `doc/`
-- two Murphi models (`make model`, about 2 min 20 s), each also shown failing with one fix removed
-- full RTL at `POOL_DEPTH` 1,024 and the self-checking testbench with its reference model:
-  `signoff run --only lock,design,bench` passes with the four throughput and latency goals met, and
-  coverage reaches 99.4% of lines and 98.8% of branches
-- cell-list script and banned-cell check (seen failing on `tests/cases/banned_cells.v`)
-- constraints for `func` and `shift`, floorplan by query, pins by edge, power grid M1 to M9, scan by an own odb
-  script (32 chains of 44 to 332 flops, checked by `scripts/scan_shift.sh`, seen failing on a cut chain)
-- floorplan, macro, supply and scan check in CI (`scripts/check_floorplan.tcl`, seen failing on unconnected
-  supply pins and on a moved macro) and the early sign-off run on the placed database
-- four-state reset simulation in Icarus (`scripts/reset_x.sh`, seen failing with a reset released early)
-- macro stacks with blocked 0.96 um gaps and their rows cut; clock tree (93 ps register spread at SS) and
-  global route without overflow or antenna violation, setup +0.35 ps at SS and hold +13.1 ps at FF (P4)
+- specification, interface, design review (21 cases, each with its fix and covering run) and
+  integration notes in `doc/`; two Murphi models (`make model`)
+- full RTL and the self-checking testbench; `signoff run --only lock,design,bench` passes at `ee08288`
+  with every target state written before use, so the bench also passes from an all-ones start
+- cell-list script and banned-cell check; constraints for `func` and `shift`; floorplan, pins, power grid,
+  scan (32 chains), clock tree and routing scripts; floorplan check, scan shift simulation and four-state
+  reset simulation, each seen failing on a bad input
+- the first routed block (P4): detailed routing converged to 0 violations, GDS written, and a full
+  `make signoff` in both modes at SS, TT and FF passed 21 checks (see `runs/p4_first_signoff.rst`)
+- the timing ECO stage (`make eco`), which swaps threshold-voltage flavours on the routed database with no
+  new wires; on P4 it took hold at FF from -1.89 to +0.61 ps in 8 minutes with final report and GDS
 
-Open (also in `signoff/pending` where the sign-off command judges them):
-- routing: the first detailed route (B1) stopped at 12 M4 spacing markers at the joints of the macro
-  stacks. Commit `79ea73c` leaves a blocked 0.96 um gap in every stack and cuts its rows; the run of
-  that floorplan reached global routing cleanly (P4), but its detailed routing did not finish in this session. So there is no routed database, GDS, SPEF or hand-off view yet, and the full sign-off in
-  both modes (setup and hold at every corner, clock slew at TT, port skew, IR drop, power, DRC, LVS,
-  equivalence, gate-level simulation) has not run.
-- mutants: the harness's run of `test=arbiter` on the RTL as Yosys reads it measures 4.238 cycles per
-  decision where the bench measures 3.571. The run measures OPEN spacing, which picks up a one-cycle wait
-  of grant reads behind sweep writes on the target-state port, so the check depends on stimulus order.
-- size: 66,000 instances against about 50,000 planned. The queue manager holds 24,500 cells (9,000
-  planned) for the set and clear logic of its 3,072 bitmap and queue-valid flops. `POOL_DEPTH` stays at
-  1,024 because only that depth gives the 20 macros of the specification; 768 was not run.
-- clock tree quality: 112 inner tree pins were over 60 ps at TT in B1, and neither the TT slew nor the
-  port-register skew limit of sign-off has been measured on P4.
-- RTL freeze and the frozen outline are not declared.
-- the testbench raises `reg_clk` to 2.53 ns while it writes the target-state table at the start of a run,
-  to keep runs short; the register port is otherwise run at its 20 ns.
-- `signoff/conn_sched.power.toml` was generated from a placed DEF and must be generated again from the
-  final DEF (`make power_sources`).
+Open (also in `signoff/pending`):
+- no routed block of the current RTL: P7 (commit `e036094`) reached global routing with no overflow, setup +0.07 ps and hold +13.4 ps, and passed the floorplan check and the early sign-off run,
+  and its detailed route was not run in this session
+- IR drop, slew, hold and crossings as measured on P4; each has a fix that is built but not signed off
+  on a routed block (dense M8 and M9 mesh, repair margins, ECO stage, registered acknowledge)
+- gate-level simulation: P4's netlist closed connections early, from a signed array index that synthesis
+  read differently from the simulator; `bd009fb` fixes it, and no new netlist has been simulated
+- mutants: 20 of 30; the directed checks of `16d6e27` catch 8 more survivors in targeted runs, and 4
+  (5, 7, 12, 18) survive; the full draw has not been run again
+- the two-port arbiter check now passes only with the rounds aligned by the link model (`4f67467`); a
+  port that trails another on shared targets can lose most of its picks, as the specification states
+- the bench drives the register port on the clock edge that the design samples, so the RTL and a netlist
+  can drift by one register cycle; from a random start the RTL's assertions fire before reset
+- size: 66,000 instances against about 50,000 planned (queue manager 24,500 against 9,000)
+- `runs/signoff.csv` (the record check) is written only by a complete run of the current RTL
+
+Tools: the project needs the `signoff` command, OpenROAD-flow-scripts, Yosys with read_slang, Verilator,
+Icarus Verilog, KLayout and rumur, as installed on this machine.
 
 ## Layout of the repository
 
