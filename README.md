@@ -29,7 +29,7 @@ previous RTL. Setup is at SS with 5% OCV and 30 ps uncertainty, hold at FF.
 | clock slew, port skew | 60 ps at TT, 5% or 30 ps | 43.2 ps, 37.1 ps (clocks check passed) | P4 sign-off |
 | enqueue, dispatch, pick, accept to dispatch | 2, 1, 4 cycles, 6 cycles | 1.995, 1.000, 3.867, 4 | bench at `ee08288` |
 | coverage | 90% of lines and branches | 99.6% and 99.0% | P4 sign-off |
-| mutants | 26 of 30, 14 of 20 | 20 of 30 (fails), control draw passed | function run at `bd009fb` |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 (passes) | function run at `bdf432c` |
 
 ## Status
 
@@ -38,7 +38,7 @@ The block is not signed off. RTL freeze is not declared, since the last runs cal
 Closed:
 - specification, interface, design review (21 cases, each with its fix and covering run) and
   integration notes in `doc/`; two Murphi models (`make model`)
-- full RTL and the self-checking testbench; `signoff run --only lock,design,bench` passes at `ee08288`
+- full RTL and the self-checking testbench; `signoff run --only lock,design,bench,mutants` passes at `bdf432c`
   with every target state written before use, so the bench also passes from an all-ones start
 - cell-list script and banned-cell check; constraints for `func` and `shift`; floorplan, pins, power grid,
   scan (32 chains), clock tree and routing scripts; floorplan check, scan shift simulation and four-state
@@ -55,8 +55,8 @@ Open (also in `signoff/pending`):
   on a routed block (dense M8 and M9 mesh, repair margins, ECO stage, registered acknowledge)
 - gate-level simulation: P4's netlist closed connections early, from a signed array index that synthesis
   read differently from the simulator; `bd009fb` fixes it, and no new netlist has been simulated
-- mutants: 20 of 30; the directed checks of `16d6e27` catch 8 more survivors in targeted runs, and 4
-  (5, 7, 12, 18) survive; the full draw has not been run again
+- mutant survivors 7 (sweep starvation counter), 12 (event FIFO read pointer bit) and 18 (eligibility
+  write clock edge) have no test; the check passes at 27 of 30 and 20 of 20 (`bdf432c`)
 - the two-port arbiter check now passes only with the rounds aligned by the link model (`4f67467`); a
   port that trails another on shared targets can lose most of its picks, as the specification states
 - the bench drives the register port on the clock edge that the design samples, so the RTL and a netlist
