@@ -2,8 +2,8 @@
 P2: placement from a clean checkout
 =====================================
 
-This run is the CI sequence on a clean worktree of commit ``6bbb025``, without the shared lock beside
-it: ``make lint docs check_cells check_floorplan early`` with eight threads. It took 28 minutes.
+This run is the CI sequence on a clean worktree of commit ``6bbb025``, in a folder of
+its own: ``make lint docs check_cells check_floorplan early`` with eight threads. It took 28 minutes.
 
 The RTL now stops a context after a close-after frame, which added about 2,700 cells. Synthesis gave
 69,513 cells with no SLVT cell, and placement repair brought 2,056 SLVT cells in (3.0%). The floorplan
