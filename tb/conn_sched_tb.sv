@@ -163,6 +163,12 @@ module conn_sched_tb;
   bit garbage_events = 1'b0;
   longint garbage_start = 0;
 
+  // Input values for the next clock edge, driven on the falling edge before it
+  logic desc_valid_next = 1'b0;
+  logic [83:0] desc_data_next = '0;
+  logic disp_ready_next = 1'b0;
+  logic [127:0] link_evt_next = '0;
+
   function automatic void error(string message);
     model.fail(message);
   endfunction
@@ -295,14 +301,22 @@ module conn_sched_tb;
       void'(source.pop_front());
     if (!(desc_in_valid && !desc_in_ready)) begin
       if (source.size() > 0 && $urandom_range(99, 0) < offer_percent) begin
-        desc_in_valid <= 1'b1;
-        desc_in_data <= source[0];
+        desc_valid_next = 1'b1;
+        desc_data_next = source[0];
       end else begin
-        desc_in_valid <= 1'b0;
-        desc_in_data <= {20'($urandom), $urandom, $urandom};
+        desc_valid_next = 1'b0;
+        desc_data_next = {20'($urandom), $urandom, $urandom};
       end
     end
-    disp_ready <= ($urandom_range(99, 0) < disp_ready_percent);
+    disp_ready_next = ($urandom_range(99, 0) < disp_ready_percent);
+  end
+
+  // Drive the core inputs on the falling edge, away from the edge that samples them.
+  // A netlist clocks its flops a delta after core_clk, so a drive on the rising edge would reach it a cycle early.
+  always @(negedge core_clk) begin
+    desc_in_valid <= desc_valid_next;
+    desc_in_data <= desc_data_next;
+    disp_ready <= disp_ready_next;
   end
 
   // Link clock: sample events and drive the link layer model
@@ -324,9 +338,9 @@ module conn_sched_tb;
       end
     end
     if (garbage_events && link_cycle >= garbage_start) begin
-      link_evt <= (link_cycle % 2 == 0) ? {PHYS{8'h10}} : {PHYS{8'h30}};
+      link_evt_next = (link_cycle % 2 == 0) ? {PHYS{8'h10}} : {PHYS{8'h30}};
     end else if (!link_rst_n) begin
-      link_evt <= '0;
+      link_evt_next = '0;
     end else begin
       link.quiet = !core_rst_n || link_cycle < core_release_link_cycle + 6;
       events = link.step(link_cycle);
@@ -337,9 +351,13 @@ module conn_sched_tb;
       end
       if (core_rst_n && link_cycle == core_release_link_cycle + 1 && core_first_event != 8'h00)
         events = {PHYS{core_first_event}};
-      link_evt <= events;
+      link_evt_next = events;
     end
   end
+
+  // Drive the events on the falling edge of link_clk
+  always @(negedge link_clk)
+    link_evt <= link_evt_next;
 
   // Register clock: acknowledge checks
   always @(posedge reg_clk) begin
@@ -366,7 +384,9 @@ module conn_sched_tb;
     csr_busy = 1'b1;
     while (!reg_rst_n)
       @(posedge reg_clk);
-    @(posedge reg_clk);
+
+    // Drive and sample the port on the falling edge of reg_clk
+    @(negedge reg_clk);
     csr_req <= 1'b1;
     csr_write <= write;
     csr_addr <= address;
@@ -377,7 +397,7 @@ module conn_sched_tb;
     rdata = '0;
     waited = 0;
     forever begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       if (!reg_rst_n)
         break;
       if (csr_ack) begin
@@ -407,7 +427,7 @@ module conn_sched_tb;
         model.reg_read(address, rdata, csr_out_low, csr_out_high, quiet);
       waited = 0;
       forever begin
-        @(posedge reg_clk);
+        @(negedge reg_clk);
         if (!csr_ack || !reg_rst_n)
           break;
         waited++;
@@ -621,8 +641,9 @@ module conn_sched_tb;
       csr_expect(REG_PHY_STATUS + 16'(p), 32'h0, 32'h1, $sformatf("%s, phy %0d holds no target", what, p));
   endtask
 
-  // Resets
+  // Resets, each changed on the falling edge of the clock whose synchronizer samples it
   task automatic core_reset_assert();
+    @(negedge core_clk);
     core_rst_n = 1'b0;
     core_assert_cycle = core_cycle;
     core_assert_time = $realtime;
@@ -637,6 +658,7 @@ module conn_sched_tb;
   endtask
 
   task automatic core_reset_release();
+    @(negedge core_clk);
     core_rst_n = 1'b1;
     core_release_cycle = core_cycle;
     core_release_link_cycle = link_cycle;
@@ -644,6 +666,7 @@ module conn_sched_tb;
   endtask
 
   task automatic link_reset_assert();
+    @(negedge link_clk);
     link_rst_n = 1'b0;
     link_assert_cycle = core_cycle;
     link_assert_link_cycle = link_cycle;
@@ -655,6 +678,7 @@ module conn_sched_tb;
   endtask
 
   task automatic link_reset_release();
+    @(negedge link_clk);
     link_rst_n = 1'b1;
     link_release_cycle = link_cycle;
     model.link_release(core_cycle);
@@ -662,12 +686,14 @@ module conn_sched_tb;
   endtask
 
   task automatic reg_reset_assert();
+    @(negedge reg_clk);
     reg_rst_n = 1'b0;
     reg_assert_cycle = reg_cycle;
     $display("[%0d] register port reset asserted", core_cycle);
   endtask
 
   task automatic reg_reset_release();
+    @(negedge reg_clk);
     reg_rst_n = 1'b1;
     reg_release_cycle = reg_cycle;
     $display("[%0d] register port reset released", core_cycle);
@@ -685,6 +711,10 @@ module conn_sched_tb;
     for (int p = 0; p < PHYS; p++)
       link.up[p] = phys[p];
     #(RESET_MIN + 23.7);
+
+    // Check the design's assertions once every domain has been held in reset. Before its first
+    // synchronized reset a domain starts from any state, and the reset qualifiers are unknown.
+    $asserton;
     reg_reset_release();
     #3.1;
     link_reset_release();
@@ -701,18 +731,38 @@ module conn_sched_tb;
     csr_write_reg(REG_BACKOFF, {8'h0, backoff});
   endtask
 
+  // Drive each chain's input on the falling edge of the chain's clock
+  task automatic drive_scan_in(input bit [31:0] value);
+    fork
+      begin
+        @(negedge core_clk);
+        scan_in[27:0] = value[27:0];
+      end
+      begin
+        @(negedge link_clk);
+        scan_in[29:28] = value[29:28];
+      end
+      begin
+        @(negedge reg_clk);
+        scan_in[31:30] = value[31:30];
+      end
+    join
+  endtask
+
   // Check that every scan_out bit follows scan_in of its chain on the chain's clock
   task automatic check_scan_ends();
     bit [31:0] patterns[$] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5555_5555, 32'hAAAA_AAAA, 32'h0F0F_C3A5};
+    @(negedge core_clk);
     scan_en = 1'b1;
     foreach (patterns[i]) begin
-      scan_in = patterns[i];
+      drive_scan_in(patterns[i]);
       #(REG_PERIOD + 4.0);
       if (scan_out !== patterns[i])
         error($sformatf("scan_out %h after scan_in %h was held for a register clock period", scan_out,
                         patterns[i]));
     end
-    scan_in = '0;
+    drive_scan_in('0);
+    @(negedge core_clk);
     scan_en = 1'b0;
     $display("[%0d] scan chain ends checked with %0d patterns", core_cycle, patterns.size());
   endtask
@@ -855,7 +905,9 @@ module conn_sched_tb;
     wait_idle(2000);
   endtask
 
-  // End a connection on every phy by CLOSED one link cycle behind ACTIVITY, after 0 to 7 single events
+  // End a connection on every phy by CLOSED one link cycle behind ACTIVITY, after 0, 2, 4 or 6 single events.
+  // Each round then puts an odd number of events through the phy's FIFO, so in eight rounds the pair
+  // starts at each of the eight pointer values once.
   task automatic event_pairs();
     int t;
     int singles;
@@ -869,7 +921,7 @@ module conn_sched_tb;
       end
       wait_all_open(3000, $sformatf("event pairs, round %0d", round));
       for (int p = 0; p < PHYS; p++) begin
-        singles = (round + p) % 8;
+        singles = 2 * (p % 4);
         link.clear_phy(p);
         for (int k = 0; k < singles; k++)
           link.push(p, 8'h50, 4 * k);
@@ -1538,6 +1590,8 @@ module conn_sched_tb;
     first_event_phys = 16'hFFFF;
     fork
       begin
+        // Read once the core has seen the reset, at most 31.5 ns after the input falls
+        #40.0;
         csr_read_reg(REG_STATUS, data);
         if (!data[1])
           error($sformatf("STATUS does not show the link domain in reset: %h", data));
@@ -2250,6 +2304,10 @@ module conn_sched_tb;
   // Run selection and watchdog
   initial begin
     int limit_us;
+
+    // Hold the design's assertions until startup has reset every domain
+    $assertoff;
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trace=%d", trace_phy));
