@@ -53,7 +53,7 @@ ci: lint docs reset_x function check_cells check_floorplan early
 FINAL_DB = $(ECO_RESULTS)/6_final.odb
 
 signoff: eco views power_sources reset_x
-	scripts/scan_shift.sh $(FINAL_DB)
+	scripts/scan_shift.sh --log $(FLOW_WORK)/logs/asap7/conn_sched/$(FLOW_VARIANT)/3_1_place_gp_skip_io.log $(FINAL_DB)
 	python3 scripts/check_cells.py build/views/conn_sched.v
 	signoff run $(CONFIG) --out build/signoff/conn_sched $(SIGNOFF_ARGS)
 
