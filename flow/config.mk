@@ -42,6 +42,11 @@ export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan.tcl
 export FLOORPLAN_UTILIZATION = 56
 export FLOORPLAN_ASPECT = 1.2
+# Outline frozen from the frozen scan netlist (RTL of bd009fb): cells 8,813.2 um2 and macros
+# 20,273.2 um2 at 56% give a core of 249.804 x 208.170 um (1.2 to 1) and, with eight rows of
+# margin, a die of 254.988 x 212.490 um. flow/floorplan.tcl derives the same figures and prints both.
+export DIE_AREA = 0 0 254.988 212.490
+export CORE_AREA = 2.592 2.160 252.396 210.330
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 0.378
