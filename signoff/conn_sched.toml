@@ -68,6 +68,13 @@ output_ns = [0.0, 0.485]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Power: the workload run with the register clock at its signed-off 20 ns throughout (the bench's
+# own runs speed it up for the target writes), averaged over the sustained traffic and its drain.
+[power]
+workload = "test=workload +setup_reg_period_ns=20 +limit_us=1000"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
 # modes
 [[mode]]
 name = "func"

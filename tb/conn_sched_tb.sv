@@ -41,7 +41,12 @@ module conn_sched_tb;
   end
 
   // Run the register clock fast only while many targets are set up
+  // A power run keeps the signed-off period with +setup_reg_period_ns=20.
   real reg_period = REG_PERIOD;
+  real setup_reg_period = 2.53;
+
+  initial
+    void'($value$plusargs("setup_reg_period_ns=%f", setup_reg_period));
 
   initial begin
     #4.322;
@@ -112,6 +117,7 @@ module conn_sched_tb;
   longint link_cycle = 0;
   longint reg_cycle = 0;
   longint core_assert_cycle = 0;
+  longint scan_cycle = -10;
   longint core_release_cycle = 0;
   longint core_release_link_cycle = 0;
   realtime core_assert_time = 0.0;
@@ -196,7 +202,10 @@ module conn_sched_tb;
     core_cycle++;
 
     // Check that nothing moves while the core is in reset
-    if (!core_rst_n && core_cycle > core_assert_cycle + 3) begin
+    // Scan shift moves every flop of a netlist, reset or not, so skip shift and the cycles that clear it.
+    if (scan_en)
+      scan_cycle = core_cycle;
+    if (!core_rst_n && core_cycle > core_assert_cycle + 3 && core_cycle > scan_cycle + 3) begin
       if (desc_in_ready)
         error("desc_in_ready high while the core is in reset");
       if (disp_valid)
@@ -471,7 +480,7 @@ module conn_sched_tb;
   // Switch the register clock for long runs of setup writes
   task automatic fast_register_clock();
     @(posedge reg_clk);
-    reg_period = 2.53;
+    reg_period = setup_reg_period;
   endtask
 
   task automatic normal_register_clock();
@@ -1401,6 +1410,8 @@ module conn_sched_tb;
       traffic_targets.push_back(t);
     prepare_unwritten(traffic_targets);
     $display("[%0d] sustained traffic", core_cycle);
+    // The power window of the sign-off configuration runs from here to the end of the drain.
+    $display("FIGURE traffic_start_ns %0.1f", $realtime);
     busy_link();
     disp_ready_percent = 95;
     for (int t = 0; t < TARGETS; t++)
@@ -1427,6 +1438,7 @@ module conn_sched_tb;
     quiet_link();
     disp_ready_percent = 100;
     wait_drained(30000, "sustained traffic");
+    $display("FIGURE traffic_end_ns %0.1f", $realtime);
     wait_idle(3000);
     check_rest("after the workload");
     for (int t = 0; t < TARGETS; t++)
