@@ -93,7 +93,7 @@ Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, documents, reset simulation, `signoff run --only lock,design,bench,mutants`, synthesis and placement, banned-cell and floorplan checks, `signoff run --early` on the placed database |
+| `make ci` | the test command: lint, documents, reset simulation, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and placement, banned-cell and floorplan checks, `signoff run --early` on the placed database |
 | `make function` | the testbench runs through `signoff` |
 | `make -f flow/flow.mk place` | restricted cell list, synthesis, floorplan, scan, placement into `build/flow/` |
 | `make model` | the two Murphi models, outside CI |
