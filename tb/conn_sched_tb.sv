@@ -759,21 +759,37 @@ module conn_sched_tb;
   endtask
 
   // Check that every scan_out bit follows scan_in of its chain on the chain's clock
+  // Each scan_in bit reaches its scan_out bit through one flop before scan insertion and through a
+  // chain of at most 600 flops after it (Design for test, in the specification). A chain of scan
+  // flops with only an inverted output may end inverted, so the first pattern gives each chain's
+  // polarity and the later ones must match it. Each pattern is held for 600 cycles of the slowest
+  // chain clock, with the register clock at its fast setting.
   task automatic check_scan_ends();
     bit [31:0] patterns[$] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5555_5555, 32'hAAAA_AAAA, 32'h0F0F_C3A5};
+    bit [31:0] polarity;
+    real flush_ns;
+    fast_register_clock();
+    flush_ns = 600.0 * (LINK_PERIOD > setup_reg_period ? LINK_PERIOD : setup_reg_period) + 4.0;
     @(negedge core_clk);
     scan_en = 1'b1;
     foreach (patterns[i]) begin
       drive_scan_in(patterns[i]);
-      #(REG_PERIOD + 4.0);
-      if (scan_out !== patterns[i])
-        error($sformatf("scan_out %h after scan_in %h was held for a register clock period", scan_out,
-                        patterns[i]));
+      #(flush_ns);
+      if (i == 0) begin
+        if ($isunknown(scan_out))
+          error($sformatf("scan_out %b is unknown after scan_in %h was held for %0.0f ns", scan_out,
+                          patterns[i], flush_ns));
+        polarity = scan_out ^ patterns[i];
+      end else if (scan_out !== (patterns[i] ^ polarity))
+        error($sformatf("scan_out %h after scan_in %h was held for %0.0f ns; chain polarity %h", scan_out,
+                        patterns[i], flush_ns, polarity));
     end
     drive_scan_in('0);
     @(negedge core_clk);
     scan_en = 1'b0;
-    $display("[%0d] scan chain ends checked with %0d patterns", core_cycle, patterns.size());
+    normal_register_clock();
+    $display("[%0d] scan chain ends checked with %0d patterns, chain polarity %h", core_cycle, patterns.size(),
+             polarity);
   endtask
 
   // Write and read back every bit of the core registers
@@ -2167,9 +2183,8 @@ module conn_sched_tb;
     int owed;
     int t;
     string ending;
-    fork
-      check_scan_ends();
-    join_none
+    // Shift through the chains with every domain in reset, before the reset is timed
+    check_scan_ends();
     startup(16'hFFFF);
     check_config_registers();
     check_sas_banks();
