@@ -24,9 +24,16 @@ P4      P4's database, ``4d8448c``  ECO          +2.9        0           +0.6   
 P5      ``9d51b97``                 clock tree   -0.1        not read    +10.8     not run    n/a    not read    not read
 P6      ``0b947e4``                 global rte   +2.6        0           +14.8     0          n/a    73,817      not read
 P7      ``e036094``                 global rte   +0.07       0           +13.4     0          n/a    73,896      not read
+P8      ``42ec917``                 clock tree   -15.1       -15.1       -5.9      not run    n/a    not read    not read
+P8      ``42ec917``                 global rte   +0.07       0           +13.35    0          n/a    not read    not read
+P8      ``42ec917``                 routed       +11.6       0           +1.6      0          0      73,896      9,757
+P8      ``42ec917``                 ECO          +11.6       0           +1.6      0          n/a    73,896      9,757
 ======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
 
-The cell count of P4 at global route includes the tap cells.
+The cell count of P4 at global route includes the tap cells. The clock tree row of P8 is read
+after the stage's repair and before its detailed placement, with placement parasitics; global
+routing repairs from there. P8's routed and ECO rows come from the sign-off run (setup at SS,
+hold at FF) and the flow's final report, which agree.
 
 Records
 =======
@@ -38,5 +45,6 @@ Records
 * P4: placement with gaps in the macro stacks
 * P4 routed: first routed block and full sign-off
 * P5 and P6: runs stopped before detailed routing
-* P7: the current RTL (``bd009fb``) with the new grid; it reached global routing and its detailed
+* P7: the RTL of ``bd009fb`` with the new grid; it reached global routing and its detailed
   route was not run
+* P8: the frozen RTL (``bd009fb``) with the frozen outline, routed, and its sign-off runs
