@@ -369,11 +369,16 @@ module conn_sched_tb;
     link_evt <= link_evt_next;
 
   // Register clock: acknowledge checks
+  // Scan shift moves every flop of a netlist, reset or not, so skip shift and the cycles that clear it.
+  longint scan_reg_cycle = -10;
   always @(posedge reg_clk) begin
     reg_cycle++;
-    if (!reg_rst_n && reg_cycle > reg_assert_cycle + 3 && csr_ack)
+    if (scan_en)
+      scan_reg_cycle = reg_cycle;
+    if (!reg_rst_n && reg_cycle > reg_assert_cycle + 3 && reg_cycle > scan_reg_cycle + 3 && csr_ack)
       error("csr_ack high while the register port is in reset");
-    if (csr_ack && !last_ack && $realtime > core_assert_time + 4.0 * REG_PERIOD) begin
+    if (csr_ack && !last_ack && $realtime > core_assert_time + 4.0 * REG_PERIOD
+        && reg_cycle > scan_reg_cycle + 3) begin
       if (!core_rst_n)
         error("csr_ack rose while the core is in reset");
       else if (!core_init_done)
