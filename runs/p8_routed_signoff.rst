@@ -118,4 +118,34 @@ of 20. The run wrote ``runs/signoff.csv`` with 20 figures.
 Second sign-off run
 ===================
 
-See the section added below when the run has ended.
+``make signoff FLOW_THREADS=8`` ran again at commit ``d041f76``, with the pending list empty and
+``runs/signoff.csv`` of the first run. Every figure above came out the same, and record
+passed 22 items. Its verdict::
+
+    SIGNOFF FAIL conn_sched (not signed off): 28 passed; failed: gatesim; not applicable:
+    frozen, antenna, rebuilt, levels, faults
+
+    fail final/test=close: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR at
+    core cycle 30: csr_ack high while the register port is in reset
+
+The longer scan check now shifted the register port's chains while that domain was in reset,
+and on the netlist the acknowledge flop moves with the shift. The bench's core-clock checks
+already skipped shift; commit ``0413c4b`` makes the register-clock checks skip it too, and
+three register cycles after it.
+
+Third sign-off run
+==================
+
+``make signoff FLOW_THREADS=8`` ran at commit ``0413c4b`` on the same database. Its verdict::
+
+    SIGNOFF PASS conn_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Gatesim passed 20 of 20 items, on the synthesised and the final netlist from three random starts
+and from all ones. Every figure equalled the second run's but the bench's simulation time, and
+record passed 22 items against ``runs/signoff.csv``. The excerpts in ``runs/p8_excerpts/``
+(worst path of each mode, corner and check; global route overflow and detailed route
+violations; IR drop and power) come from this run, by ``scripts/excerpts.py``.
+
+The checks that had nothing to judge: frozen (the configuration freezes nothing), antenna (the
+kit has no antenna rules), rebuilt (no committed view is listed), levels (no hardened block)
+and faults (none listed).

@@ -5,64 +5,82 @@ frame descriptors for up to 2,048 targets, picks targets round robin for four wi
 on the phys of each port, streams each target's frames to the dispatch bus and closes the connection again.
 It is built flat in ASAP7 with a restricted cell list, at 825 MHz, with 20 SRAM macros.
 
-![routed block, run P4: metal layers M2 to M7, macro columns with their M4 pins and power straps](runs/layout_p4.png)
+![routed block, run P8: metal layers M2 to M7, macro columns with their M4 pins and power straps](runs/layout_p8.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column; the runs are recorded in `runs/`. The routed
-figures are from P4 (commit `79ea73c`, RTL as in `1d588d4`) and its sign-off run with the configuration of
-commit `9d51b97`. The RTL has changed since (commits `3fad0cd` and `bd009fb`), so they describe the
-previous RTL. Setup is at SS with 5% OCV and 30 ps uncertainty, hold at FF.
+figures are from P8: the flow of commit `42ec917` (RTL as in `bd009fb`, outline frozen) and its
+sign-off runs at commits `7d34a86`, `d041f76` and `0413c4b`, which gave the same figures
+(`runs/p8_routed_signoff.rst`; excerpts in `runs/p8_excerpts/`). Setup is at SS with 5% OCV and 30 ps
+uncertainty, hold at FF. Total negative slack is 0 in every mode and corner.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 825 MHz (1,212 ps) at SS | setup +2.9 ps func SS, +230.9 TT, +332.5 FF; shift +207.1 SS | P4 sign-off |
-| hold | met at FF | -1.9 ps func and shift FF (3 endpoints), +12.5 SS, +7.6 TT; +0.61 ps after the ECO stage on the same database, not signed off | P4 |
-| size | about 50,000 instances after scan | 66,364 after scan, 73,558 placed after the tree and repair | P4 |
-| memories | 20 SRAM macros | 20 | P4 |
-| outline | 56% of the core, 1.2 to 1 | die 254.664 x 212.220 um (54,045 um2), core 249.480 x 207.900 um; utilization 58.3% routed | P4 |
-| routing | clean | 0 router violations, 0 antenna violations, DRC 0 (65,756 markers in 18 rules that stock blocks break, not judged), LVS clean | P4 sign-off |
-| banned cells | 0 | 0 | P4 |
-| SLVT share | at most 28% | 0.24% placed | P4 |
-| IR drop | 2% per rail | 4.85% VDD, 4.37% VSS (fails; new grid in `0b947e4`) | P4 sign-off |
-| power | reported | 106.6 mW at TT, 91.5 mW of it in macros | P4 sign-off |
-| clock slew, port skew | 60 ps at TT, 5% or 30 ps | 43.2 ps, 37.1 ps (clocks check passed) | P4 sign-off |
-| enqueue, dispatch, pick, accept to dispatch | 2, 1, 4 cycles, 6 cycles | 1.995, 1.000, 3.867, 4 | bench at `ee08288` |
-| coverage | 90% of lines and branches | 99.6% and 99.0% | P4 sign-off |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 (passes) | function run at `bdf432c` |
+| clock | 825 MHz (1,212 ps) at SS | setup func +11.6 ps SS, +290.8 TT, +382.8 FF; shift +257.1 SS, +559.1 TT, +712.8 FF | P8 sign-off |
+| hold | met at every corner | func and shift +18.9 ps SS, +12.2 TT, +1.6 FF | P8 sign-off |
+| gate-level simulation | every run on both netlists | 20 of 20 items (10 runs, three random starts and all ones) | P8 sign-off at `0413c4b` |
+| size | about 50,000 instances after scan | 66,555 synthesised, 73,896 placed after the tree and repair (60,084 without buffers and ties) | P8 |
+| memories | 20 SRAM macros | 20 | P8 |
+| outline | 56% of the core, 1.2 to 1 | die 254.988 x 212.490 um (54,182 um2), core 249.804 x 208.170 um; utilization 58.3% routed | P8 |
+| routing | clean | 0 router violations, 0 antenna violations, DRC 0 (109,130 markers in 16 rules that stock blocks break, not judged), LVS clean | P8 sign-off |
+| banned cells | 0 | 0 | P8 |
+| SLVT share | at most 28% | 0.6% (447 of 73,896) | P8 |
+| IR drop | 2% per rail | 1.09% VDD (7.63 mV), 0.85% VSS (5.97 mV) | P8 sign-off |
+| power | reported | 108.5 mW at TT, 91.6 mW of it in macros, on the workload at the signed-off clocks | P8 sign-off |
+| clock slew, port skew | 60 ps at TT, 5% or 30 ps | 43.5 ps, 49.0 ps (clocks check passed) | P8 sign-off |
+| scan | 32 chains of at most 600 flops | 22 of 322, 6 of 323 (core), 331 and 332 (link), 44 and 45 (register port) | P8 |
+| enqueue, dispatch, pick, accept to dispatch | 2, 1, 4 cycles, 6 cycles | 1.996, 1.000, 3.800, 4 | P8 sign-off, bench |
+| coverage | 90% of lines and branches | 99.1% and 98.5% | P8 sign-off |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 | P8 sign-off |
 
 ## Status
 
-The block is not signed off. RTL freeze is not declared, since the last runs called for RTL changes.
+RTL freeze is declared at commit `bd009fb`: the P8 runs call for no RTL change. The outline is frozen
+from that RTL's scan netlist (below). From here an RTL change needs a reason from a report, a review or
+a failing test.
+
+The block is signed off: `make signoff` at commit `0413c4b` on the P8 database ended in
+`SIGNOFF PASS conn_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+The pending list is empty. The commits after `0413c4b` change only documents, run records and
+`scripts/excerpts.py`.
+
+Outline: the floorplan hook sums the scan netlist of `bd009fb`, each plain flop at the size of its scan
+twin: cells 8,813.2 um2 and macros 20,273.2 um2, 29,086.3 um2 in all. At 56% that is a core of
+51,939.9 um2, which at 1.2 to 1, rounded to whole rows (0.270 um) and sites (0.054 um), is 249.804 x
+208.170 um (55.9% used). A margin of eight rows (2.160 um) above and below and 2.592 um at the sides
+gives the die of 254.988 x 212.490 um, 54,182 um2, 1.2000 to 1. `flow/config.mk` fixes both areas, and
+the hook prints the derived and the fixed outline side by side.
 
 Closed:
 - specification, interface, design review (21 cases, each with its fix and covering run) and
   integration notes in `doc/`; two Murphi models (`make model`)
-- full RTL and the self-checking testbench; `signoff run --only lock,design,bench,mutants` passes at `bdf432c`
-  with every target state written before use, so the bench also passes from an all-ones start
+- full RTL and the self-checking testbench; the bench drives every input on the falling edge of its
+  clock, and the design's assertions are enabled once every domain has been held in reset
 - cell-list script and banned-cell check; constraints for `func` and `shift`; floorplan, pins, power grid,
-  scan (32 chains), clock tree and routing scripts; floorplan check, scan shift simulation and four-state
-  reset simulation, each seen failing on a bad input
-- the first routed block (P4): detailed routing converged to 0 violations, GDS written, and a full
-  `make signoff` in both modes at SS, TT and FF passed 21 checks (see `runs/p4_first_signoff.rst`)
-- the timing ECO stage (`make eco`), which swaps threshold-voltage flavours on the routed database with no
-  new wires; on P4 it took hold at FF from -1.89 to +0.61 ps in 8 minutes with final report and GDS
+  scan (32 chains, stitched by placement within each domain), clock trees, routing and timing ECO
+  scripts; floorplan check, scan shift simulation and four-state reset simulation, each seen failing on
+  a bad input
+- the routed block of the frozen RTL (P8): detailed routing converged to 0 violations, GDS written,
+  and sign-off in both modes at SS, TT and FF with every timing, electrical, IR, DRC and LVS check
+  passing
+- CI runs coverage as well as the design, bench and mutant checks
 
-Open (also in `signoff/pending`):
-- no routed block of the current RTL: P7 (commit `e036094`) reached global routing with no overflow, setup +0.07 ps and hold +13.4 ps, and passed the floorplan check and the early sign-off run,
-  and its detailed route was not run in this session
-- IR drop, slew, hold and crossings as measured on P4; each has a fix that is built but not signed off
-  on a routed block (dense M8 and M9 mesh, repair margins, ECO stage, registered acknowledge)
-- gate-level simulation: P4's netlist closed connections early, from a signed array index that synthesis
-  read differently from the simulator; `bd009fb` fixes it, and no new netlist has been simulated
-- mutant survivors 7 (sweep starvation counter), 12 (event FIFO read pointer bit) and 18 (eligibility
-  write clock edge) have no test; the check passes at 27 of 30 and 20 of 20 (`bdf432c`)
-- the two-port arbiter check now passes only with the rounds aligned by the link model (`4f67467`); a
-  port that trails another on shared targets can lose most of its picks, as the specification states
-- the bench drives the register port on the clock edge that the design samples, so the RTL and a netlist
-  can drift by one register cycle; from a random start the RTL's assertions fire before reset
-- size: 66,000 instances against about 50,000 planned (queue manager 24,500 against 9,000)
-- `runs/signoff.csv` (the record check) is written only by a complete run of the current RTL
+Open (weaknesses outside the sign-off checks, listed so that the block's users know them):
+- mutant survivors: 5 (`release_arb.sv` line 41, the release pick's pointer compare: the
+  specification gives no release order that a test could check), 7 (`retry.sv` line 309, bit 5 of the
+  sweep wait counter stuck at 0: the guard acts at 63 cycles of waiting, which no run reaches (51 at
+  most), and the specification gives no sweep bound that a test could force) and 18 (write clock of
+  the eligibility RAM inverted: the read bypass of `queue_mgr.sv` lines 748 to 764 hides the write, so no output shows it).
+  The check passes at 27 of 30 and 20 of 20
+- the event FIFO of each phy cannot be filled to its depth of four with legal link traffic, so its
+  full and drop logic is not exercised by any run
+- the two-port arbiter check passes only with the rounds aligned by the link model; a port that trails
+  another on shared targets can lose most of its picks, as the specification states
+- size: 66,555 synthesised cells against about 50,000 planned (the queue manager is the largest unit)
+- the macros have typical timing views only, so paths through them are estimates at SS and FF, and
+  their power is what their Liberty states
+- hold at FF is +1.6 ps at the worst endpoint, the smallest margin of the block
 
 Tools: the project needs the `signoff` command, OpenROAD-flow-scripts, Yosys with read_slang, Verilator,
 Icarus Verilog, KLayout and rumur, as installed on this machine.
@@ -96,6 +114,9 @@ Debian package `rumur`.
 | `make ci` | the test command: lint, documents, reset simulation, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and placement, banned-cell and floorplan checks, `signoff run --early` on the placed database |
 | `make function` | the testbench runs through `signoff` |
 | `make -f flow/flow.mk place` | restricted cell list, synthesis, floorplan, scan, placement into `build/flow/` |
+| `make signoff` | the whole flow to the ECO stage, GDS and views, scan shift, cell-list check, four-state reset simulation and `signoff run` in both modes at SS, TT and FF, outside CI (about 2 h on 12 threads, 36 GB, then 45 min) |
+| `make picture PICTURE=runs/layout_p8.png` | layout picture of the routed block |
+| `scripts/excerpts.py` | worst paths, congestion and IR excerpts of a sign-off run for `runs/` |
 | `make model` | the two Murphi models, outside CI |
 | `scripts/scan_shift.sh DB` | scan shift through every chain of a database |
 | `scripts/reset_x.sh` | four-state reset simulation in Icarus |
