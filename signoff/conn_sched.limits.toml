@@ -118,3 +118,19 @@ max = 4.0
 [[goal]]
 figure = "bench_accept_to_dispatch"
 max = 6
+
+# outline frozen at RTL freeze: 56% of the core from the frozen scan netlist, 1.2 to 1
+[[goal]]
+figure = "die_area_um2"
+min = 54182.0
+max = 54183.0
+
+[[goal]]
+figure = "die_width_um"
+min = 254.98
+max = 254.99
+
+[[goal]]
+figure = "die_height_um"
+min = 212.48
+max = 212.50
