@@ -10,7 +10,7 @@ export VERILOG_FILES ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import jso
 export SDC_FILE = $(FLOW_ROOT)/constraints/func.sdc
 # Keep the SDC path for the hooks, since the flow unsets SDC_FILE after synthesis
 export FLOW_SDC = $(SDC_FILE)
-export NUM_CORES ?= 8
+export NUM_CORES ?= 12
 export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/flow/parasitics.tcl
 export OR_SEED = 42
 

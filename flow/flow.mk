@@ -4,7 +4,14 @@ FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_VARIANT ?= base
-FLOW_THREADS ?= 8
+# Pin the thread count, since detailed routing and repair take other paths at another count
+FLOW_THREADS_PINNED := 12
+ifneq ($(origin FLOW_THREADS),undefined)
+ifneq ($(FLOW_THREADS),$(FLOW_THREADS_PINNED))
+$(error FLOW_THREADS is pinned at $(FLOW_THREADS_PINNED), got $(FLOW_THREADS))
+endif
+endif
+FLOW_THREADS := $(FLOW_THREADS_PINNED)
 PLATFORM_COPY := $(FLOW_ROOT)/build/platform/asap7
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/conn_sched/$(FLOW_VARIANT)
 
