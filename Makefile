@@ -8,7 +8,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 include flow/flow.mk
 
-.PHONY: all lint docs reset_x function mutants coverage early model ci clean power_sources signoff picture
+.PHONY: all lint docs reset_x function mutants coverage early model ci clean power_sources signoff picture views cases
 
 all: function
 
@@ -45,13 +45,23 @@ early: place
 model:
 	$(MAKE) -C model
 
+# Bad inputs: each own check must fail on its case
+CASES := build/cases
+
+cases: cells
+	@echo "== cases: check_cells on a netlist with a banned cell"
+	! python3 scripts/check_cells.py tests/cases/banned_cells.v
+	@echo "== cases: read-back of an empty layout and of a missing view"
+	mkdir -p $(CASES)/views
+	: > $(CASES)/empty.gds
+	! $(PYTHON_EXE) scripts/read_gds.py $(CASES)/empty.gds
+	! $(MAKE) --no-print-directory read_views VIEWS=$(abspath $(CASES)/views)
+
 # Continuous integration
-ci: lint docs reset_x function check_cells check_floorplan early
+ci: lint docs reset_x cases function check_cells check_floorplan early
 	@echo "== ci: done"
 
 # Full build to GDS and sign-off in both modes, outside CI
-FINAL_DB = $(ECO_RESULTS)/6_final.odb
-
 signoff: eco views power_sources reset_x
 	scripts/scan_shift.sh --log $(FLOW_WORK)/logs/asap7/conn_sched/$(FLOW_VARIANT)/3_1_place_gp_skip_io.log $(FINAL_DB)
 	python3 scripts/check_cells.py build/views/conn_sched.v
@@ -63,6 +73,11 @@ clean:
 # Checks wait for their stage
 check_cells: synth
 check_floorplan: place
+
+# Hand-off views from the final database, each read back once
+views: view_files
+	$(MAKE) --no-print-directory read_views
+	ls -l $(VIEWS)
 
 # Bump feed points for the IR analysis, from the final DEF
 power_sources: eco

@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_VARIANT ?= base
 FLOW_THREADS ?= 8
+PYTHON_EXE ?= python3
 PLATFORM_COPY := $(FLOW_ROOT)/build/platform/asap7
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/conn_sched/$(FLOW_VARIANT)
 
@@ -26,7 +27,7 @@ ECO_VARIANT := eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/conn_sched/$(ECO_VARIANT)
 ORFS_ECO = $(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: cells synth floorplan place cts grt route final eco views flow-clean check_cells check_floorplan
+.PHONY: cells synth floorplan place cts grt route final eco view_files read_views flow-clean check_cells check_floorplan
 
 # Restricted cell list
 cells: $(PLATFORM_COPY)/config.mk
@@ -66,23 +67,47 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco.tc
 	$(ORFS_ECO) do-gds
 
 # Hand-off views
-# The kit's extraction rules hold one RC corner, so both corners get the same parasitics.
+# They read only the final database, so that copied or older flow stages never rerun here.
 VIEWS ?= $(FLOW_ROOT)/build/views
-VIEW_CORNERS := slow fast
+FINAL_DB := $(ECO_RESULTS)/6_final.odb
+VIEW_LOGS := $(FLOW_WORK)/logs/asap7/conn_sched/$(ECO_VARIANT)
+VIEW_MODES := func shift
+# The kit's extraction rules hold one RC corner, so every corner reads the same SPEF.
+VIEW_CORNERS := ss tt ff
+READ_JOBS := netlist power
 
-views: eco
+# Run one OpenROAD session and print its progress lines
+define view_session
+( $(ORFS_ECO) --silent run VIEWS_DIR=$(VIEWS) RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null; \
+	status=$$?; grep -E '^(views|read_views):|ERROR|^Error' $(VIEW_LOGS)/$(2).log; exit $$status ) || exit 1
+endef
+
+view_files: $(FINAL_DB)
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	for mode in func shift; do \
-		$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
-			VIEW_JOB=sdc VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS) || exit 1; \
+	@for mode in $(VIEW_MODES); do \
+		$(call view_session,$(FLOW_ROOT)/flow/views.tcl,views_$$mode,VIEW_JOB=sdc VIEW_MODE=$$mode); \
 	done
-	for corner in $(VIEW_CORNERS); do \
-		$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_JOB=model VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" VIEWS_DIR=$(VIEWS) || exit 1; \
+	@for corner in $(VIEW_CORNERS); do \
+		$(call view_session,$(FLOW_ROOT)/flow/views.tcl,views_$$corner,VIEW_JOB=model VIEW_CORNER=$$corner); \
 	done
+	@$(call view_session,$(FLOW_ROOT)/flow/views.tcl,views_physical,VIEW_JOB=physical)
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/conn_sched.gds
-	for corner in $(VIEW_CORNERS); do cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/conn_sched_$$corner.spef; done
-	ls -l $(VIEWS)
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/conn_sched.spef
+
+$(FINAL_DB):
+	@echo "views: $@ is missing, build it with make eco"
+	@exit 1
+
+# Read every view back in OpenROAD and KLayout
+read_views:
+	@for job in $(READ_JOBS); do \
+		$(call view_session,$(FLOW_ROOT)/scripts/read_views.tcl,read_views_$$job,READ_JOB=$$job); \
+	done
+	@for corner in $(VIEW_CORNERS); do \
+		$(call view_session,$(FLOW_ROOT)/scripts/read_views.tcl,read_views_$$corner,READ_JOB=model READ_CORNER=$$corner); \
+	done
+	@$(PYTHON_EXE) $(FLOW_ROOT)/scripts/read_gds.py $(VIEWS)/conn_sched.gds
 
 # Checks
 check_cells: cells
