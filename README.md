@@ -94,7 +94,7 @@ Icarus Verilog, KLayout and rumur, as installed on this machine.
 | `model/` | Murphi models of the connection messages and of the queue pipeline (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes, in ps and fF |
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, scan, macro, pin, power, clock and routing hooks |
-| `scripts/` | cell-list builder, banned-cell check, floorplan check, scan shift and four-state reset simulations |
+| `scripts/` | cell-list builder, banned-cell check, floorplan check, scan shift and four-state reset simulations, view read-back, tables of the integration notes |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items (`pending`) |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | runs table, run records, layout picture and report excerpts |
@@ -111,10 +111,12 @@ Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, documents, reset simulation, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and placement, banned-cell and floorplan checks, `signoff run --early` on the placed database |
+| `make ci` | the test command: lint, documents, reset simulation, bad-input cases, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and placement, banned-cell and floorplan checks, `signoff run --early` on the placed database |
 | `make function` | the testbench runs through `signoff` |
 | `make -f flow/flow.mk place` | restricted cell list, synthesis, floorplan, scan, placement into `build/flow/` |
 | `make signoff` | the whole flow to the ECO stage, GDS and views, scan shift, cell-list check, four-state reset simulation and `signoff run` in both modes at SS, TT and FF, outside CI (about 2 h on 12 threads, 36 GB, then 45 min) |
+| `make views` | hand-off views (GDS, LEF, both netlists, SS, TT and FF timing models, SPEF, SDC of each mode) from the final database into `build/views/`, each read back in OpenROAD or KLayout |
+| `make cases` | the own checks on their bad inputs in `tests/cases/`, each expected to fail |
 | `make picture PICTURE=runs/layout_p8.png` | layout picture of the routed block |
 | `scripts/excerpts.py` | worst paths, congestion and IR excerpts of a sign-off run for `runs/` |
 | `make model` | the two Murphi models, outside CI |
