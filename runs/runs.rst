@@ -28,6 +28,8 @@ P8      ``42ec917``                 clock tree   -15.1       -15.1       -5.9   
 P8      ``42ec917``                 global rte   +0.07       0           +13.35    0          n/a    not read    not read
 P8      ``42ec917``                 routed       +11.6       0           +1.6      0          0      73,896      9,757
 P8      ``42ec917``                 ECO          +11.6       0           +1.6      0          n/a    73,896      9,757
+C1      P8's flow, clock pin moved  clock tree   +0.21       0           +9.75     not run    n/a    not read    not read
+C1      P8's flow, clock pin moved  global rte   +0.36       0           +8.38     0          n/a    not read    not read
 ======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
 
 The cell count of P4 at global route includes the tap cells. The clock tree row of P8 is read
@@ -48,3 +50,4 @@ Records
 * P7: the RTL of ``bd009fb`` with the new grid; it reached global routing and its detailed
   route was not run
 * P8: the frozen RTL (``bd009fb``) with the frozen outline, routed, and its sign-off runs
+* C1: ``core_clk`` pin moved over the root of its tree, to global routing
