@@ -30,13 +30,14 @@ module conn_sched_tb;
     end
   end
 
+  // Take the link clock period from the link model, which raises it only to overrun an event FIFO
   initial begin
     #1.777;
     forever begin
       link_clk = 1'b1;
-      #(LINK_PERIOD / 2.0);
+      #(link.period / 2.0);
       link_clk = 1'b0;
-      #(LINK_PERIOD / 2.0);
+      #(link.period / 2.0);
     end
   end
 
@@ -168,12 +169,16 @@ module conn_sched_tb;
   int enq_stalls = 0;
   bit garbage_events = 1'b0;
   longint garbage_start = 0;
+  longint phy_sent[PHYS];
+  int lost_events = 0;
 
   // Input values for the next clock edge, driven on the falling edge before it
   logic desc_valid_next = 1'b0;
   logic [83:0] desc_data_next = '0;
   logic disp_ready_next = 1'b0;
   logic [127:0] link_evt_next = '0;
+  bit [PHYS-1:0] evt_lost_next = '0;
+  bit [PHYS-1:0] evt_lost = '0;
 
   function automatic void error(string message);
     model.fail(message);
@@ -275,6 +280,8 @@ module conn_sched_tb;
         end
         a2d_start[p] = 0;
       end
+      if (disp_data[83:79] == 5'b0)
+        phy_sent[p]++;
       if (p == trace_phy)
         $display("[%0d] trace: phy %0d frame %h of target %0d status %h", core_cycle, p, disp_data[63:0], t,
                  disp_data[83:79]);
@@ -337,8 +344,12 @@ module conn_sched_tb;
     core_quiet = !core_rst_n || link_cycle <= core_release_link_cycle + 6;
     for (int p = 0; p < PHYS; p++) begin
       code = link_evt[8 * p +: 8];
-      if (code != 8'h00 && (link_rst_n || link_cycle == link_assert_link_cycle + 1)
-          && link_cycle >= link_release_cycle + 3 && !core_quiet) begin
+      // Keep an event that the link model sent into a full FIFO away from the reference model
+      if (code != 8'h00 && evt_lost[p]) begin
+        lost_events++;
+        $display("[%0d] event %h on phy %0d meets a full FIFO and is dropped", core_cycle, code, p);
+      end else if (code != 8'h00 && (link_rst_n || link_cycle == link_assert_link_cycle + 1)
+                   && link_cycle >= link_release_cycle + 3 && !core_quiet) begin
         if (p == trace_phy)
           $display("[%0d] trace: event %h on phy %0d, delivered at %0d", core_cycle, code, p, core_cycle + 3);
         model.sample_event(p, code, core_cycle);
@@ -346,6 +357,7 @@ module conn_sched_tb;
           a2d_start[p] = core_cycle + 3;
       end
     end
+    evt_lost_next = '0;
     if (garbage_events && link_cycle >= garbage_start) begin
       link_evt_next = (link_cycle % 2 == 0) ? {PHYS{8'h10}} : {PHYS{8'h30}};
     end else if (!link_rst_n) begin
@@ -361,12 +373,15 @@ module conn_sched_tb;
       if (core_rst_n && link_cycle == core_release_link_cycle + 1 && core_first_event != 8'h00)
         events = {PHYS{core_first_event}};
       link_evt_next = events;
+      evt_lost_next = link.lost;
     end
   end
 
   // Drive the events on the falling edge of link_clk
-  always @(negedge link_clk)
+  always @(negedge link_clk) begin
     link_evt <= link_evt_next;
+    evt_lost <= evt_lost_next;
+  end
 
   // Register clock: acknowledge checks
   // Scan shift moves every flop of a netlist, reset or not, so skip shift and the cycles that clear it.
@@ -965,6 +980,129 @@ module conn_sched_tb;
     for (int p = 0; p < PHYS; p++)
       csr_expect(REG_PHY_STATUS + 16'(p), 32'h0, 32'h1, $sformatf("phy %0d released its target after CLOSED", p));
     $display("[%0d] connections ended by event pairs on every phy", core_cycle);
+  endtask
+
+  // Overrun one phy's event FIFO in mid-traffic
+  // The same burst of eight events goes out at the stated link clock, where all of it must arrive, and then with
+  // link_clk faster than core_clk, where its fifth event (CLOSED) must be dropped and leave the phy waiting.
+  task automatic event_overrun();
+    bit [7:0] codes[$] = '{8'h10, 8'h50, 8'h50, 8'h50, 8'h30, 8'h70, 8'hA0, 8'hF0};
+    bit busy[int];
+    int chosen[$];
+    int t;
+    int phy;
+    int idle_phys;
+    longint start;
+    longint sent_before[PHYS];
+    bit [31:0] data;
+    string counts;
+
+    if (link.overrun_period > core_period)
+      error($sformatf("overrun link clock period %0.3f ns is slower than core_clk", link.overrun_period));
+
+    // Choose two targets outside the traffic
+    foreach (traffic_targets[i])
+      busy[traffic_targets[i]] = 1'b1;
+    for (t = 1900; chosen.size() < 2; t++)
+      if (!busy.exists(t))
+        chosen.push_back(t);
+    prepare_list(chosen);
+
+    for (int round = 0; round < 2; round++) begin
+      t = chosen[round];
+
+      // Hold an OPEN for the target on a phy of port 2
+      target_mask[t] = 4'b0100;
+      link.held[t] = 1'b1;
+      add_frames(t, 3, 1'b0, 1'b1);
+      phy = -1;
+      start = core_cycle;
+      while (phy < 0 && core_cycle - start < 3000) begin
+        @(posedge core_clk);
+        for (int p = 8; p < 12; p++)
+          if (model.state[p] == PHY_OPEN_PENDING && model.target[p] == t)
+            phy = p;
+      end
+      if (phy < 0) begin
+        error($sformatf("no OPEN for target %0d on port 2", t));
+        return;
+      end
+      wait_core(20);
+
+      // Send the burst
+      $display("[%0d] burst of %0d events on phy %0d for target %0d, link clock %0.3f ns", core_cycle, codes.size(),
+               phy, t, round == 0 ? LINK_PERIOD : link.overrun_period);
+      link.burst(phy, codes, round == 1);
+      link.held.delete(t);
+      for (int p = 0; p < PHYS; p++)
+        sent_before[p] = phy_sent[p];
+
+      if (round == 0) begin
+        // Check that the fifth event ended the connection
+        wait_core(300);
+        csr_read_reg(REG_PHY_STATUS + 16'(phy), data);
+        if (data[11:0] == {11'(t), 1'b1})
+          error($sformatf("phy %0d still holds target %0d after a burst of %0d events at the stated link clock",
+                          phy, t, codes.size()));
+        if (model.target[phy] == t && model.state[phy] != PHY_IDLE)
+          error($sformatf("phy %0d in state %s after the CLOSED of its burst", phy, model.state[phy].name()));
+        $display("[%0d] phy %0d: every event of the burst arrived, connection to target %0d ended by its CLOSED",
+                 core_cycle, phy, t);
+        continue;
+      end
+
+      // Check that the phy closes on inactivity and then waits for an answer
+      start = core_cycle;
+      while (model.state[phy] != PHY_CLOSING && core_cycle - start < 1000)
+        @(posedge core_clk);
+      if (model.state[phy] != PHY_CLOSING || model.target[phy] != t) begin
+        error($sformatf("phy %0d in state %s for target %0d after its CLOSED was dropped, expected a CLOSE for %0d",
+                        phy, model.state[phy].name(), model.target[phy], t));
+        return;
+      end
+      add_frames(t, 2);
+      wait_core(1500);
+      csr_read_reg(REG_PHY_STATUS + 16'(phy), data);
+      if (data[11:0] != {11'(t), 1'b1})
+        error($sformatf("PHY_STATUS[%0d] reads %h 1500 cycles after its CLOSE, expected target %0d held", phy, data,
+                        t));
+      if (model.state[phy] != PHY_CLOSING)
+        error($sformatf("phy %0d left the wait for CLOSED without an event (model state %s)", phy,
+                        model.state[phy].name()));
+      if (model.queued(t) != 2)
+        error($sformatf("%0d frames of target %0d queued while phy %0d holds it, expected 2", model.queued(t), t,
+                        phy));
+      $display("[%0d] phy %0d: CLOSED dropped, CLOSE sent, target %0d held with %0d frames waiting (PHY_STATUS %h)",
+               core_cycle, phy, t, model.queued(t), data[15:0]);
+
+      // Check that the other phys carried on
+      idle_phys = 0;
+      counts = "";
+      for (int p = 0; p < PHYS; p++) begin
+        counts = {counts, $sformatf(" %0d", phy_sent[p] - sent_before[p])};
+        if (p != phy && phy_sent[p] == sent_before[p])
+          idle_phys++;
+      end
+      $display("[%0d] frames sent per phy during the overrun and the wait:%s", core_cycle, counts);
+      if (phy_sent[phy] != sent_before[phy] + 3)
+        error($sformatf("phy %0d sent %0d frames after the burst, expected the 3 of target %0d", phy,
+                        phy_sent[phy] - sent_before[phy], t));
+      if (idle_phys > 0)
+        error($sformatf("%0d of the other phys sent no frame during the overrun and the wait", idle_phys));
+
+      // End the wait with BREAK and send the waiting frames
+      link.inject(phy, 8'h40);
+      start = core_cycle;
+      while (model.queued(t) > 0 && core_cycle - start < 3000)
+        @(posedge core_clk);
+      if (model.queued(t) > 0)
+        error($sformatf("frames of target %0d still queued 3000 cycles after the BREAK on phy %0d", t, phy));
+      else
+        $display("[%0d] phy %0d released target %0d on BREAK, its frames sent in %0d cycles", core_cycle, phy, t,
+                 core_cycle - start);
+    end
+    if (lost_events != 1)
+      error($sformatf("%0d events dropped by full FIFOs, expected 1", lost_events));
   endtask
 
   // Check the round-robin order of port 0 while its only ready phy is busy through most picks
@@ -1647,7 +1785,9 @@ module conn_sched_tb;
     csr_read_reg(REG_STATUS, data);
     if (data[17:2] != 16'hFFFF || data[1])
       error($sformatf("STATUS %h after the link reset and PHY_STATUS in its first cycle", data));
-    wait_core(3000);
+    wait_core(1000);
+    event_overrun();
+    wait_core(1000);
     stop_traffic_and_drain("after link reset");
     check_rest("after link reset");
   endtask
@@ -2352,6 +2492,7 @@ module conn_sched_tb;
     end
     for (int p = 0; p < PHYS; p++) begin
       a2d_start[p] = 0;
+      phy_sent[p] = 0;
     end
     limit_us = 150;
     void'($value$plusargs("limit_us=%d", limit_us));

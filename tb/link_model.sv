@@ -16,7 +16,10 @@ package link_model_pkg;
   typedef struct {
     longint due;
     bit [7:0] code;
+    bit lost;
   } pending_t;
+
+  localparam real PERIOD = 6.666;
 
   class link_layer;
 
@@ -49,6 +52,12 @@ package link_model_pkg;
     bit [3:0] gang_kind = 4'd0;
     bit [3:0] close_at_accept = 4'b0000;
 
+    // Word clock, raised only for an overrun
+    real period = PERIOD;
+    real overrun_period = 1.0;
+    int fast_cycles = 0;
+    bit [PHYS-1:0] lost;
+
     // Statistics
     int opens_seen;
     int accepts_sent;
@@ -73,10 +82,11 @@ package link_model_pkg;
       return $urandom_range(delay_max, delay_min);
     endfunction
 
-    function void push(int p, bit [7:0] code, int wait_cycles);
+    function void push(int p, bit [7:0] code, int wait_cycles, bit lost = 1'b0);
       pending_t item;
       item.due = cycle + wait_cycles;
       item.code = code;
+      item.lost = lost;
       pending[p].push_back(item);
     endfunction
 
@@ -191,6 +201,12 @@ package link_model_pkg;
       logic [127:0] events;
       cycle = link_cycle;
       events = '0;
+      lost = '0;
+      if (fast_cycles > 0) begin
+        fast_cycles--;
+        if (fast_cycles == 0)
+          period = PERIOD;
+      end
       gang_step();
       for (int p = 0; p < PHYS; p++) begin
         if (state[p] == LINK_OPEN_PENDING && !gang[p / 4] && cycle >= answer_due[p] && !held.exists(target[p]))
@@ -200,6 +216,7 @@ package link_model_pkg;
         if (pending[p].size() > 0) begin
           if (pending[p][0].due <= cycle) begin
             events[8 * p +: 8] = pending[p][0].code;
+            lost[p] = pending[p][0].lost;
             void'(pending[p].pop_front());
           end
         end else if (state[p] == LINK_OPEN) begin
@@ -227,7 +244,21 @@ package link_model_pkg;
       end
       item.due = 0;
       item.code = code;
+      item.lost = 1'b0;
       pending[p].push_front(item);
+    endfunction
+
+    // Send events on consecutive link cycles after a quiet gap
+    // An overrun runs the word clock at overrun_period, outside the link protocol, until the burst has drained.
+    // The FIFO then cannot report its first reads back before the fifth event, which is marked lost.
+    function void burst(int p, bit [7:0] codes[$], bit overrun, int gap = 16, int drain = 32);
+      clear_phy(p);
+      foreach (codes[i])
+        push(p, codes[i], gap + i, overrun && i == 4);
+      if (overrun) begin
+        period = overrun_period;
+        fast_cycles = gap + codes.size() + drain;
+      end
     endfunction
 
     // Answer a held OPEN now
