@@ -167,9 +167,30 @@ kind      OPEN_REJECT                    class    outcome
 
 The wait time saturates at 0x7FFF and the pathway blocked count at 255. An event
 reaches the connection manager at the third ``core_clk`` edge after the ``link_clk``
-edge that samples it, plus at most one cycle of phase. While both domains are out of
-reset no event is lost, because the core side reads one event per core cycle, 5.5
-times the event rate.
+edge that samples it, plus at most one cycle of phase. Each phy's events pass through
+a FIFO of four entries. While both domains are out of reset no event is lost, even
+with an event at every ``link_clk`` edge, because at the stated clocks the FIFO always
+has a free entry.
+
+A link layer that delivers events faster than the stated clocks allow, for example on
+a ``link_clk`` at least as fast as ``core_clk``, is outside the link protocol and can
+overrun the phy's FIFO. An event that meets a full FIFO is dropped silently, and no
+count, register or status bit records it. The events ahead of it are delivered in
+order, and later events are taken again once the FIFO has room. With ``link_clk`` at
+least as fast as ``core_clk``, the fifth of five events on consecutive edges into an
+empty FIFO is always dropped, and later ones may be. The phy acts as if the dropped
+event had never been sent, and the other phys are not affected.
+
+A dropped CLOSED of an open connection leaves the phy connected and holding its
+target. Frames of the target that are appended meanwhile still leave on the dispatch
+bus as sent, although the link layer has ended the connection. The phy sends CLOSE
+once a close condition is met and then waits for CLOSED or BREAK. If the link layer
+does not answer that CLOSE, because for it the connection has already ended, no timer
+ends the wait. PHY_STATUS then shows the phy holding the target in the state "CLOSE
+sent, waiting for CLOSED or BREAK". Only a CLOSED, BREAK or PHY_STATUS down event, or
+a link or core reset, releases the target, and until then its frames stay queued.
+In the same way a dropped OPEN_ACCEPT or OPEN_REJECT leaves the phy waiting for the
+answer to its OPEN, and a dropped PHY_STATUS leaves the ready flag unchanged.
 
 Registers
 =========
@@ -427,6 +448,8 @@ Requests that meet
      - One leaves per cycle. The order between phys is free.
    * - event in a state that does not expect it
      - Ignored.
+   * - event that meets a full event FIFO, outside the link protocol
+     - Dropped without a record, as in Link events.
    * - descriptor offered with no free index
      - ``desc_in_ready`` stays low until a dispatch frees one.
 
