@@ -73,8 +73,10 @@ Open (weaknesses outside the sign-off checks, listed so that the block's users k
   most), and the specification gives no sweep bound that a test could force) and 18 (write clock of
   the eligibility RAM inverted: the read bypass of `queue_mgr.sv` lines 748 to 764 hides the write, so no output shows it).
   The check passes at 27 of 30 and 20 of 20
-- the event FIFO of each phy cannot be filled to its depth of four with legal link traffic, so its
-  full and drop logic is not exercised by any run
+- the event FIFO of each phy cannot be filled to its depth of four with legal link traffic. Only the
+  `link_reset` run fills one, with `link_clk` raised to 1.0 ns, outside the stated clocks. An event
+  that meets a full FIFO is dropped without a record, and a dropped CLOSED leaves the phy holding its
+  target, with no timer, until the link layer sends CLOSED, BREAK or PHY_STATUS down or a reset comes
 - the two-port arbiter check passes only with the rounds aligned by the link model; a port that trails
   another on shared targets can lose most of its picks, as the specification states
 - size: 66,555 synthesised cells against about 50,000 planned (the queue manager is the largest unit)
