@@ -286,26 +286,26 @@ to ``csr_ack``.
 PHY_STATUS state codes
 ----------------------
 
-The state code in PHY_STATUS[15:12] follows the states of the connection manager
-named below.
+The state code in PHY_STATUS[15:12] follows the states of the connection manager.
+Codes 13 to 15 are not used.
 
-..
-   The codes are pending until the connection manager RTL is final. Fill in the code
-   column from the RTL and drop or add rows to match its states.
-
-==========================================  ====
-state                                       code
-==========================================  ====
-not ready, waiting for a PHY_STATUS ready
-waiting for the CLOSED that answers CANCEL
-idle and ready
-granted, reading the target state
-OPEN sent, waiting for the answer
-connection open, dispatching
-CLOSE sent, waiting for CLOSED or BREAK
-returning the frames of a failed target
-releasing the target
-==========================================  ====
+==============================================================  ====
+state                                                           code
+==============================================================  ====
+waiting for the core initialization to end                      0
+CANCEL requested on the command bus                             1
+waiting for the CLOSED that answers CANCEL                      2
+idle, granted only while ready                                  3
+granted, target-state read requested                            4
+granted, reading the target state                               5
+OPEN requested on the command bus                               6
+OPEN sent, waiting for the answer                               7
+connection open, dispatching                                    8
+CLOSE requested on the command bus                              9
+CLOSE sent, waiting for CLOSED or BREAK                         10
+returning the frames of a failed target                         11
+releasing the target                                            12
+==============================================================  ====
 
 Connections
 ===========
