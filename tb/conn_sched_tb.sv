@@ -168,6 +168,11 @@ module conn_sched_tb;
   int enq_stalls = 0;
   bit garbage_events = 1'b0;
   longint garbage_start = 0;
+  bit record_rejects = 1'b0;
+  longint reject_times[PHYS][$];
+  bit watch_own = 1'b0;
+  int own_targets[4][$];
+  longint own_short[4][$];
 
   // Input values for the next clock edge, driven on the falling edge before it
   logic desc_valid_next = 1'b0;
@@ -344,6 +349,8 @@ module conn_sched_tb;
         model.sample_event(p, code, core_cycle);
         if (code == 8'h10)
           a2d_start[p] = core_cycle + 3;
+        if (record_rejects && code[7:4] == 4'h2)
+          reject_times[p].push_back(core_cycle);
       end
     end
     if (garbage_events && link_cycle >= garbage_start) begin
@@ -361,6 +368,30 @@ module conn_sched_tb;
       if (core_rst_n && link_cycle == core_release_link_cycle + 1 && core_first_event != 8'h00)
         events = {PHYS{core_first_event}};
       link_evt_next = events;
+    end
+  end
+
+  // Note the cycles in which a port has fewer than four own targets that it can be granted
+  // The model sees a grant only at its OPEN, so up to three own targets may already be taken.
+  always @(posedge core_clk) begin
+    int count;
+    bit held;
+    if (watch_own) begin
+      for (int q = 0; q < 4; q++) begin
+        if (own_targets[q].size() == 0)
+          continue;
+        count = 0;
+        foreach (own_targets[q][i]) begin
+          held = 1'b0;
+          for (int p = 0; p < PHYS; p++)
+            if (model.holds(p, own_targets[q][i]))
+              held = 1'b1;
+          if (model.queued(own_targets[q][i]) > 0 && !model.in_backoff[own_targets[q][i]] && !held)
+            count++;
+        end
+        if (count < 4)
+          own_short[q].push_back(core_cycle);
+      end
     end
   end
 
@@ -1216,6 +1247,209 @@ module conn_sched_tb;
                core_cycle, ports, mask, combined, window_intervals);
   endtask
 
+  // Release the held rounds of the ganged ports and record OPENs and rejects for a number of rounds
+  task automatic held_rounds(input bit [3:0] ports, input int rounds);
+    longint start;
+    int goal;
+    bit pending;
+    start = core_cycle;
+    do begin
+      @(posedge core_clk);
+      pending = 1'b1;
+      for (int p = 0; p < PHYS; p++)
+        if (ports[p / 4] && link.state[p] != LINK_OPEN_PENDING)
+          pending = 1'b0;
+    end while (!pending && core_cycle - start < 3000);
+    if (!pending)
+      error($sformatf("phys of ports %b not all waiting on an OPEN", ports));
+    for (int q = 0; q < 4; q++) begin
+      open_times[q].delete();
+      open_targets[q].delete();
+      own_short[q].delete();
+    end
+    for (int p = 0; p < PHYS; p++)
+      reject_times[p].delete();
+    record_opens = 1'b1;
+    record_rejects = 1'b1;
+    goal = link.gang_rounds + rounds * $countones(ports);
+    link.gang_hold = 1'b0;
+    start = core_cycle;
+    while (link.gang_rounds < goal && core_cycle - start < 20000)
+      @(posedge core_clk);
+    link.gang_hold = 1'b1;
+    if (link.gang_rounds < goal)
+      error($sformatf("only %0d of %0d rounds on ports %b", rounds - (goal - link.gang_rounds) / $countones(ports),
+                      rounds, ports));
+
+    // Let the last round's OPENs out
+    start = core_cycle;
+    do begin
+      @(posedge core_clk);
+      pending = 1'b1;
+      for (int p = 0; p < PHYS; p++)
+        if (ports[p / 4] && link.state[p] != LINK_OPEN_PENDING)
+          pending = 1'b0;
+    end while (!pending && core_cycle - start < 2000);
+    record_opens = 1'b0;
+    record_rejects = 1'b0;
+  endtask
+
+  // Release time of a port's four phys before a round
+  function automatic longint port_release(int q, int round);
+    longint latest;
+    latest = -1;
+    for (int p = 4 * q; p < 4 * q + 4; p++)
+      if (reject_times[p].size() > round && reject_times[p][round] > latest)
+        latest = reject_times[p][round];
+    return latest;
+  endfunction
+
+  // Decision rate of each of two ports that share targets, the trailing port released lag link cycles later.
+  // Each port also has targets of its own, in rows that its search reaches only after the shared rows.
+  task automatic shared_rounds(input int lead, input int trail, input int lag, input bit shared, input int rounds,
+                               output real lead_interval, output real trail_interval);
+    int pair[2];
+    bit [3:0] ports;
+    int targets[$];
+    int t;
+    int q;
+    longint release_at;
+    longint first_open;
+    longint last_open;
+    longint latest_fourth[2];
+    longint earliest_fourth;
+    longint window;
+    longint span;
+    int intervals;
+    bit short;
+    longint both_span;
+    int both_intervals;
+    real result[2];
+    pair[0] = lead;
+    pair[1] = trail;
+    ports = 4'((1 << lead) | (1 << trail));
+    targets.delete();
+    for (int i = 16 * 84; i < 16 * 96; i++)
+      targets.push_back(i);
+    for (int i = 16 * 16; i < 16 * 20; i++)
+      targets.push_back(i);
+    prepare_list(targets);
+    $display("[%0d] ports %0d and %0d: port %0d released %0d link cycles after port %0d, shared targets %0b",
+             core_cycle, lead, trail, trail, lag, lead, shared);
+    link.gang = ports;
+    link.gang_kind = REJ_RETRY;
+    link.gang_hold = 1'b1;
+    for (int i = 0; i < 4; i++)
+      link.gang_lag[i] = 0;
+    link.gang_lag[trail] = lag;
+
+    // Time each port's first OPEN after its release, with no target shared
+    for (int i = 0; i < 36; i++)
+      for (int k = 0; k < 2; k++) begin
+        t = 16 * (84 + 3 * k + i / 12) + i % 12;
+        target_mask[t] = 4'(1 << pair[k]);
+        add_frame(t);
+      end
+    wait_source_empty(500);
+    held_rounds(ports, 8);
+    for (int k = 0; k < 2; k++) begin
+      q = pair[k];
+      latest_fourth[k] = 0;
+      earliest_fourth = 1000;
+      for (int r = 0; r < 8 && open_times[q].size() >= 4 * r + 4; r++) begin
+        if (open_times[q][4 * r + 3] - port_release(q, r) > latest_fourth[k])
+          latest_fourth[k] = open_times[q][4 * r + 3] - port_release(q, r);
+        if (open_times[q][4 * r + 3] - port_release(q, r) < earliest_fourth)
+          earliest_fourth = open_times[q][4 * r + 3] - port_release(q, r);
+      end
+      $display("[%0d] port %0d without shared targets: fourth OPEN %0d to %0d cycles after its phys are released",
+               core_cycle, q, earliest_fourth, latest_fourth[k]);
+    end
+
+    // Queue the shared rows first, so that both searches meet there
+    for (int i = 0; i < 96; i++) begin
+      t = 16 * 90 + i;
+      target_mask[t] = shared ? ports : 4'(1 << pair[i % 2]);
+      add_frame(t);
+    end
+    for (int k = 0; k < 2; k++) begin
+      own_targets[pair[k]].delete();
+      for (int i = 0; i < 32; i++) begin
+        t = 16 * (16 + 2 * k) + i;
+        target_mask[t] = 4'(1 << pair[k]);
+        own_targets[pair[k]].push_back(t);
+        add_frame(t);
+      end
+    end
+    wait_source_empty(1000);
+    wait_core(20);
+    watch_own = 1'b1;
+    held_rounds(ports, rounds);
+    watch_own = 1'b0;
+    link.gang = 4'b0000;
+    link.gang_hold = 1'b0;
+    link.gang_lag[trail] = 0;
+
+    // Measure each port from its release to its fourth OPEN. Its phys are all idle when released, and one
+    // stays idle until the fourth grant. The window starts where the port's first decision is due, which is
+    // its latest fourth OPEN without shared targets less three intervals of 4 cycles. That also takes out
+    // the grant-to-OPEN delays caused by the releases of both ports, as they are the same in both cases.
+    // A round in which the port may have lacked an own target is left out.
+    for (int k = 0; k < 2; k++) begin
+      q = pair[k];
+      span = 0;
+      intervals = 0;
+      for (int r = 0; r < rounds; r++) begin
+        release_at = port_release(q, r);
+        if (open_times[q].size() < 4 * r + 4 || release_at < 0) begin
+          error($sformatf("port %0d has no complete round %0d", q, r));
+          break;
+        end
+        short = 1'b0;
+        foreach (own_short[q][i])
+          if (own_short[q][i] >= release_at && own_short[q][i] <= open_times[q][4 * r + 3])
+            short = 1'b1;
+        window = open_times[q][4 * r + 3] - release_at - (latest_fourth[k] - 12);
+        $display("[%0d] port %0d round %0d: released at %0d, OPENs at +%0d +%0d +%0d +%0d, %0d cycles for 3 intervals%s",
+                 core_cycle, q, r, release_at, open_times[q][4 * r] - release_at,
+                 open_times[q][4 * r + 1] - release_at, open_times[q][4 * r + 2] - release_at,
+                 open_times[q][4 * r + 3] - release_at, window, short ? ", left out (few own targets)" : "");
+        if (short)
+          continue;
+        span += window;
+        intervals += 3;
+      end
+      result[k] = intervals > 0 ? real'(span) / real'(intervals) : 99.0;
+      $display("[%0d] ports %0d and %0d sharing targets %0b: port %0d %0.3f cycles per decision over %0d intervals",
+               core_cycle, lead, trail, shared, q, result[k], intervals);
+      if (result[k] > 4.0)
+        error($sformatf("port %0d, sharing targets with port %0d: %0.3f cycles per decision", q, pair[1 - k],
+                        result[k]));
+    end
+    lead_interval = result[0];
+    trail_interval = result[1];
+
+    // Time both ports together in each round
+    both_span = 0;
+    both_intervals = 0;
+    for (int r = 0; r < rounds; r++) begin
+      if (open_times[lead].size() < 4 * r + 4 || open_times[trail].size() < 4 * r + 4)
+        break;
+      first_open = open_times[lead][4 * r];
+      last_open = open_times[lead][4 * r + 3];
+      for (int i = 4 * r; i < 4 * r + 4; i++) begin
+        if (open_times[trail][i] < first_open)
+          first_open = open_times[trail][i];
+        if (open_times[trail][i] > last_open)
+          last_open = open_times[trail][i];
+      end
+      both_span += last_open - first_open;
+      both_intervals += 7;
+    end
+    $display("[%0d] ports %0d and %0d sharing targets %0b: %0.3f cycles per grant of both ports together", core_cycle,
+             lead, trail, shared, both_intervals > 0 ? real'(both_span) / real'(both_intervals) : 99.0);
+  endtask
+
   // Stream one long queue and time it
   task automatic stream_one(input int t, input int frames, output real interval, output int latency);
     longint start;
@@ -1902,6 +2136,14 @@ module conn_sched_tb;
     int worst;
     int t;
     int targets[$];
+    int pair_lead = 0;
+    int pair_trail = 1;
+    int pair_lag = 1;
+    bit pair_shared = 1'b1;
+    void'($value$plusargs("pair_lead=%d", pair_lead));
+    void'($value$plusargs("pair_trail=%d", pair_trail));
+    void'($value$plusargs("pair_lag=%d", pair_lag));
+    void'($value$plusargs("pair_shared=%d", pair_shared));
     startup(16'hFFFF);
     configure(16'd64, 20'd8000, 24'h004011);
     prepare_targets(80, 16, 1);
@@ -1961,6 +2203,11 @@ module conn_sched_tb;
     if (combined > 4.0)
       error($sformatf("two ports sharing targets: %0.3f cycles per grant of both ports together", combined));
     wait_drained(20000, "pick rounds");
+    wait_idle(2000);
+
+    // Check each port's own decision rate while it shares targets with a port that it trails
+    shared_rounds(pair_lead, pair_trail, pair_lag, pair_shared, 8, interval, combined);
+    wait_drained(30000, "shared rounds");
     wait_idle(2000);
 
     // Appends to empty targets in other rows while grants go on

@@ -47,6 +47,10 @@ package link_model_pkg;
     int reject_all_kind = -1;
     bit [3:0] gang = 4'b0000;
     bit [3:0] gang_kind = 4'd0;
+    int gang_lag[4] = '{0, 0, 0, 0};
+    bit gang_hold = 0;
+    bit [3:0] gang_waiting = 4'b0000;
+    longint gang_due[4];
     bit [3:0] close_at_accept = 4'b0000;
 
     // Statistics
@@ -91,6 +95,7 @@ package link_model_pkg;
         clear_phy(p);
         up[p] = 0;
       end
+      gang_waiting = 4'b0000;
     endfunction
 
     // Take a command from the bus
@@ -169,17 +174,27 @@ package link_model_pkg;
       push(p, code, 0);
     endfunction
 
-    // Answer all phys of the ganged ports in one cycle, once every one of them has its OPEN pending, so that ports
-    // sharing targets start each round in step.
+    // Answer the phys of the ganged ports once every one of them has its OPEN pending. Each port is answered
+    // gang_lag[port] link cycles after that, so with no lag ports sharing targets start each round in step.
     function void gang_step();
-      if (gang == 4'b0000)
+      if (gang == 4'b0000) begin
+        gang_waiting = 4'b0000;
         return;
-      for (int p = 0; p < PHYS; p++)
-        if (gang[p / 4] && (state[p] != LINK_OPEN_PENDING || pending[p].size() != 0))
+      end
+      if (gang_waiting == 4'b0000) begin
+        if (gang_hold)
           return;
+        for (int p = 0; p < PHYS; p++)
+          if (gang[p / 4] && (state[p] != LINK_OPEN_PENDING || pending[p].size() != 0))
+            return;
+        gang_waiting = gang;
+        for (int port = 0; port < 4; port++)
+          gang_due[port] = cycle + gang_lag[port];
+      end
       for (int port = 0; port < 4; port++) begin
-        if (!gang[port])
+        if (!gang_waiting[port] || cycle < gang_due[port])
           continue;
+        gang_waiting[port] = 1'b0;
         gang_rounds++;
         for (int p = 4 * port; p < 4 * port + 4; p++)
           answer(p, {4'h2, gang_kind});
