@@ -406,7 +406,9 @@ module conn_sched #(
       .pick_valid          (pick_valid[p]),
       .pick_target         (pick_target[p]),
       .pick_empty_ports    (pick_empty_ports[p]),
-      .pick_grant          (pick_grant[p])
+      .pick_grant          (pick_grant[p]),
+      .ahead_pending       (pick_pending[(p + 3) % 4]),
+      .ahead_target        (pick_target[(p + 3) % 4])
     );
   end
 

@@ -23,7 +23,9 @@ module port_arb #(
   output logic        pick_valid,
   output logic [10:0] pick_target,
   output logic [3:0]  pick_empty_ports,
-  input  logic        pick_grant
+  input  logic        pick_grant,
+  input  logic        ahead_pending,
+  input  logic [10:0] ahead_target
 );
 
   localparam logic [1:0] PHASE_SEARCH = 2'(PORT);
@@ -138,8 +140,14 @@ module port_arb #(
   assign scan_field = read_data[PORT*16 +: 16];
   assign scan_start = (search_row_q == pointer_row_q) ? pointer_bit_q : 4'd0;
 
+  // Skip the target that the port one phase ahead picks in this cycle. Its grant is decided
+  // after this row was read, so a pick of the same target would be dropped and the round lost.
+  logic [15:0] ahead_bits;
+
+  assign ahead_bits = (ahead_pending && ahead_target[10:4] == search_row_q) ? 16'(1 << ahead_target[3:0]) : 16'd0;
+
   find_first #(.WIDTH(16)) u_scan (
-    .request (scan_field & (16'hFFFF << scan_start)),
+    .request (scan_field & ~ahead_bits & (16'hFFFF << scan_start)),
     .found   (scan_found),
     .index   (scan_index)
   );
