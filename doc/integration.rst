@@ -262,9 +262,8 @@ These are outside the sign-off checks, and are listed so that you can allow for 
   the block.
 - The event FIFO of each phy cannot be filled to its depth of four with legal link
   traffic, so its full and drop logic is not exercised by any run.
-- The two-port arbiter check passes only with the rounds aligned by the link model. A
-  port that trails another on shared targets can lose most of its picks, as *Connection
-  scheduler specification* states.
+- Port fairness on shared targets is measured for pairs of ports released up to three
+  cycles apart (run ``arbiter``), not for all four ports sharing one row set.
 - Three mutants survive (27 of 30 killed): the release pick's pointer compare, bit 5 of
   the retry sweep's wait counter, and an inverted write clock of the eligibility RAM,
   which the read bypass hides.
