@@ -967,6 +967,77 @@ module conn_sched_tb;
     $display("[%0d] connections ended by event pairs on every phy", core_cycle);
   endtask
 
+  // End a connection on every phy in one link cycle, one release after a lone release on phy 4.
+  // The releases are served round robin from phy 5, so each port's first phy comes free in the
+  // order of ports 1, 2, 3 and 0, eight cycles or more apart, and the next grants follow that order.
+  task automatic release_order();
+    int order[4] = '{1, 2, 3, 0};
+    int t;
+    longint start;
+    bit complete;
+    csr_write_reg(REG_INACT_TIME, 32'd4000);
+    prepare_targets(1100, 25, 1);
+    wait_idle(2000);
+
+    // Leave the last release on phy 4
+    target_mask[1100] = 4'b0010;
+    add_frame(1100);
+    wait_drained(2000, "lone release");
+    wait_idle(200);
+    if (model.target[4] != 1100)
+      error($sformatf("target 1100 went to phy %0d's port, expected phy 4", model.target[4]));
+
+    // Hold one connection on every phy, then queue two more targets for each port
+    for (int i = 0; i < PHYS; i++) begin
+      t = 1101 + i;
+      target_mask[t] = 4'(1 << (i / 4));
+      add_frame(t, 1'b0, 1'b1);
+    end
+    wait_all_open(3000, "release order");
+    for (int i = 0; i < 8; i++) begin
+      t = 1117 + i;
+      target_mask[t] = 4'(1 << (i % 4));
+      add_frame(t);
+    end
+    wait_source_empty(200);
+    wait_core(40);
+
+    // CLOSED on every phy in one link cycle
+    for (int q = 0; q < 4; q++) begin
+      open_times[q].delete();
+      open_targets[q].delete();
+    end
+    record_opens = 1'b1;
+    for (int p = 0; p < PHYS; p++) begin
+      link.clear_phy(p);
+      link.inject(p, 8'h30);
+    end
+    start = core_cycle;
+    complete = 1'b0;
+    while (!complete && core_cycle - start < 1000) begin
+      @(posedge core_clk);
+      complete = 1'b1;
+      for (int q = 0; q < 4; q++)
+        if (open_times[q].size() == 0)
+          complete = 1'b0;
+    end
+    record_opens = 1'b0;
+    if (!complete) begin
+      error("no OPEN on some port after CLOSED on every phy");
+    end else begin
+      $display("[%0d] first OPEN after CLOSED on every phy: port 0 at %0d, port 1 at %0d, port 2 at %0d, port 3 at %0d",
+               core_cycle, open_times[0][0] - start, open_times[1][0] - start, open_times[2][0] - start,
+               open_times[3][0] - start);
+      for (int i = 1; i < 4; i++)
+        if (open_times[order[i]][0] <= open_times[order[i - 1]][0])
+          error($sformatf("port %0d granted at %0d, not after port %0d at %0d, so the releases after phy 4 were not served round robin",
+                          order[i], open_times[order[i]][0] - start, order[i - 1], open_times[order[i - 1]][0] - start));
+    end
+    wait_drained(3000, "release order");
+    wait_idle(2000);
+    csr_write_reg(REG_INACT_TIME, 32'd100);
+  endtask
+
   // Check the round-robin order of port 0 while its only ready phy is busy through most picks
   task automatic round_robin_one_phy();
     int targets[$];
@@ -1838,13 +1909,29 @@ module conn_sched_tb;
   task automatic test_exhaust();
     bit [31:0] data;
     int t;
+    longint start;
     startup(16'h0FFF);
     configure(16'd64, 20'd20000, 24'h004011);
     prepare_target(7);
     prepare_targets(1024, 250, 4);
+    prepare_targets(48, 16, 1);
+
+    // Set one eligibility row for ports 0 and 3, then clear half of it by grants on port 0.
+    // Port 3 has no ready phy until the end of the run, so its grants in this row come from
+    // the row as stored tens of thousands of cycles earlier, long past any write bypass.
+    for (int i = 0; i < 16; i++) begin
+      target_mask[48 + i] = (i % 2 == 0) ? 4'b1000 : 4'b1001;
+      add_frame(48 + i);
+    end
+    wait_source_empty(200);
+    start = core_cycle;
+    for (int i = 1; i < 16; i += 2)
+      while (model.queued(48 + i) > 0 && core_cycle - start < 2000)
+        @(posedge core_clk);
+    wait_idle(2000);
 
     // Fill the pool with frames for targets that only port 3 reaches
-    for (int i = 0; i < 1016; i++) begin
+    for (int i = 0; i < 1008; i++) begin
       t = 1024 + (i % 250) * 4;
       target_mask[t] = 4'b1000;
       add_frame(t);
@@ -1889,6 +1976,12 @@ module conn_sched_tb;
     phys_up(16'hF000);
     wait_drained(40000, "full pool");
     wait_idle(3000);
+    for (int i = 0; i < 16; i++)
+      if (model.target_opened[48 + i] != 1)
+        error($sformatf("target %0d of the stored row opened %0d times, expected once", 48 + i,
+                        model.target_opened[48 + i]));
+    $display("[%0d] stored eligibility row checked, port 3 granted it up to %0d cycles after it was written", core_cycle,
+             core_cycle - start);
     check_rest("after exhaustion");
   endtask
 
@@ -2125,6 +2218,139 @@ module conn_sched_tb;
     check_rest("after rejects");
   endtask
 
+  // Returns from backoff while the target-state port is kept busy. A marker and watched targets
+  // eight words apart after it enter backoff in one sweep pass, and 840 targets that the link
+  // rejects are queued while every phy is down, each on one port so that no port loses picks. Once the marker has returned, every phy comes up
+  // and the rejects keep the port busy, with the register reads that watch the targets on top.
+  // The sweep then reaches the next watched target within eight visits and one return, each at
+  // most 64 cycles plus the backoff entries and register reads ahead of it.
+  localparam int SWEEP_GAP_LIMIT = 1000;
+
+  task automatic sweep_under_load();
+    int marker;
+    int watched[$];
+    int load[$];
+    int all[$];
+    bit [31:0] data;
+    bit [4:0] expiry;
+    longint start;
+    longint load_start;
+    longint last_return;
+    int next;
+    int busy;
+    int worst_gap;
+    int returns;
+    marker = 1000;
+    for (int k = 1; k <= 24; k++)
+      watched.push_back(marker + 8 * k);
+    for (int i = 0; i < 840; i++)
+      load.push_back(1200 + i);
+    all = watched;
+    all.push_back(marker);
+    all = {all, load};
+    prepare_unwritten(all);
+
+    // Put the marker and the watched targets into backoff through port 0
+    link.dead[marker] = REJ_RETRY;
+    target_mask[marker] = 4'b0001;
+    add_frame(marker);
+    foreach (watched[i]) begin
+      link.dead[watched[i]] = REJ_RETRY;
+      target_mask[watched[i]] = 4'b0001;
+      add_frame(watched[i]);
+    end
+    start = core_cycle;
+    next = 1;
+    while (next > 0 && core_cycle - start < 3000) begin
+      @(posedge core_clk);
+      next = model.in_backoff[marker] ? 0 : 1;
+      foreach (watched[i])
+        if (!model.in_backoff[watched[i]])
+          next++;
+    end
+    link.dead.delete(marker);
+    foreach (watched[i])
+      link.dead.delete(watched[i]);
+    wait_idle(500);
+
+    // Take every phy down and queue one frame for each load target
+    for (int p = 0; p < PHYS; p++)
+      link.inject(p, 8'h60);
+    fast_register_clock();
+    csr_read_reg(REG_TSTATE + 16'(2 * marker + 1), data);
+    expiry = data[5:1];
+    foreach (watched[i]) begin
+      csr_read_reg(REG_TSTATE + 16'(2 * watched[i] + 1), data);
+      if (!data[0] || data[5:1] != expiry)
+        error($sformatf("watched target %0d: TSTATE_B %h, the marker expires in pass %0d", watched[i], data, expiry));
+    end
+    $display("[%0d] marker %0d and %0d watched targets in backoff, expiry pass %0d", core_cycle, marker,
+             watched.size(), expiry);
+    foreach (load[i]) begin
+      link.dead[load[i]] = REJ_RETRY;
+      target_mask[load[i]] = 4'(1 << (i % 4));
+      add_frame(load[i]);
+    end
+    wait_source_empty(3000);
+
+    // Start the load once the marker has returned
+    start = core_cycle;
+    data = 32'h1;
+    while (data[0] && core_cycle - start < 12000)
+      csr_read_reg(REG_TSTATE + 16'(2 * marker + 1), data);
+    if (data[0])
+      error("the marker did not return from backoff");
+    link.delay_min = 0;
+    link.delay_max = 0;
+    phys_up(16'hFFFF);
+    load_start = core_cycle;
+    $display("[%0d] marker returned, load started", core_cycle);
+
+    // Time the returns of the watched targets, reading the next one's TSTATE_B
+    last_return = load_start;
+    worst_gap = 0;
+    returns = 0;
+    next = 0;
+    while (core_cycle < load_start + 2000 && next < watched.size()) begin
+      csr_read_reg(REG_TSTATE + 16'(2 * watched[next] + 1), data);
+      if (!data[0]) begin
+        if (core_cycle > load_start + 100) begin
+          returns++;
+          if (int'(core_cycle - last_return) > worst_gap)
+            worst_gap = int'(core_cycle - last_return);
+          $display("[%0d] target %0d returned under load, %0d cycles after the previous", core_cycle,
+                   watched[next], core_cycle - last_return);
+        end
+        last_return = core_cycle;
+        next++;
+      end
+    end
+    if (next < watched.size() && int'(core_cycle - last_return) > worst_gap)
+      worst_gap = int'(core_cycle - last_return);
+    busy = 0;
+    foreach (load[i])
+      if (model.queued(load[i]) > 0 && !model.in_backoff[load[i]])
+        busy++;
+    $display("[%0d] sweep under load: %0d returns, %0d watched targets left, longest wait for a return %0d cycles, %0d load targets not yet rejected",
+             core_cycle, returns, watched.size() - next, worst_gap, busy);
+    if (busy < 16)
+      error($sformatf("only %0d load targets left when the window ended, so the port was not kept busy", busy));
+    if (returns < 3 && next < watched.size())
+      error($sformatf("only %0d watched targets returned under load", returns));
+    else if (returns < 3)
+      error("the watched targets returned before the load began");
+    if (worst_gap > SWEEP_GAP_LIMIT)
+      error($sformatf("no watched target returned for %0d cycles under load, limit %0d", worst_gap, SWEEP_GAP_LIMIT));
+
+    // Let everything return and drain
+    foreach (load[i])
+      link.dead.delete(load[i]);
+    link.delay_min = 1;
+    link.delay_max = 3;
+    wait_drained(40000, "sweep under load");
+    normal_register_clock();
+  endtask
+
   // Run 9: 1,024 targets in backoff at once
   task automatic test_backoff();
     longint start;
@@ -2176,6 +2402,8 @@ module conn_sched_tb;
       end
     end
     quiet_link();
+    wait_idle(3000);
+    sweep_under_load();
     wait_idle(3000);
     check_rest("after backoff");
   endtask
@@ -2327,6 +2555,7 @@ module conn_sched_tb;
     disp_ready_percent = 100;
     wait_idle(2000);
     event_pairs();
+    release_order();
     model.summary();
     if (model.close_reason[0] == 0 || model.close_reason[1] == 0 || model.close_reason[2] == 0)
       error("a close condition was not reached");
