@@ -150,6 +150,7 @@ module conn_sched_tb;
   bit record_opens = 1'b0;
   longint open_times[4][$];
   int open_targets[4][$];
+  int open_phys[4][$];
   int watch_target = -1;
   longint watch_times[$];
   bit measure_a2d = 1'b0;
@@ -292,6 +293,7 @@ module conn_sched_tb;
       if (link_cmd_data[109:108] == CMD_OPEN && record_opens) begin
         open_times[link_cmd_data[127:126]].push_back(core_cycle);
         open_targets[link_cmd_data[127:126]].push_back(int'(link_cmd_data[107:97]));
+        open_phys[link_cmd_data[127:126]].push_back($clog2(link_cmd_data[125:110]));
       end
       if ($onehot(link_cmd_data[125:110]))
         a2d_start[$clog2(link_cmd_data[125:110])] = 0;
@@ -968,15 +970,18 @@ module conn_sched_tb;
   endtask
 
   // End a connection on every phy in one link cycle, one release after a lone release on phy 4.
-  // The releases are served round robin from phy 5, so each port's first phy comes free in the
-  // order of ports 1, 2, 3 and 0, eight cycles or more apart, and the next grants follow that order.
+  // The releases are served round robin from phy 5, two cycles or more apart, so the phys of each
+  // port come free in the order 5, 6, 7, 4, then 8 to 11, 12 to 15 and 0 to 3. With four targets
+  // queued for each port, every freed phy takes the next grant of its port in that order, and the
+  // first grants of the ports follow the order of ports 1, 2, 3 and 0.
   task automatic release_order();
-    int order[4] = '{1, 2, 3, 0};
+    int port_order[4] = '{1, 2, 3, 0};
+    int phy_order[4][4] = '{'{0, 1, 2, 3}, '{5, 6, 7, 4}, '{8, 9, 10, 11}, '{12, 13, 14, 15}};
     int t;
     longint start;
     bit complete;
     csr_write_reg(REG_INACT_TIME, 32'd4000);
-    prepare_targets(1100, 25, 1);
+    prepare_targets(1100, 33, 1);
     wait_idle(2000);
 
     // Leave the last release on phy 4
@@ -987,14 +992,14 @@ module conn_sched_tb;
     if (model.target[4] != 1100)
       error($sformatf("target 1100 went to phy %0d's port, expected phy 4", model.target[4]));
 
-    // Hold one connection on every phy, then queue two more targets for each port
+    // Hold one connection on every phy, then queue four more targets for each port
     for (int i = 0; i < PHYS; i++) begin
       t = 1101 + i;
       target_mask[t] = 4'(1 << (i / 4));
       add_frame(t, 1'b0, 1'b1);
     end
     wait_all_open(3000, "release order");
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
       t = 1117 + i;
       target_mask[t] = 4'(1 << (i % 4));
       add_frame(t);
@@ -1006,6 +1011,7 @@ module conn_sched_tb;
     for (int q = 0; q < 4; q++) begin
       open_times[q].delete();
       open_targets[q].delete();
+      open_phys[q].delete();
     end
     record_opens = 1'b1;
     for (int p = 0; p < PHYS; p++) begin
@@ -1018,20 +1024,27 @@ module conn_sched_tb;
       @(posedge core_clk);
       complete = 1'b1;
       for (int q = 0; q < 4; q++)
-        if (open_times[q].size() == 0)
+        if (open_times[q].size() < 4)
           complete = 1'b0;
     end
     record_opens = 1'b0;
     if (!complete) begin
-      error("no OPEN on some port after CLOSED on every phy");
+      error("fewer than four OPENs on some port after CLOSED on every phy");
     end else begin
-      $display("[%0d] first OPEN after CLOSED on every phy: port 0 at %0d, port 1 at %0d, port 2 at %0d, port 3 at %0d",
-               core_cycle, open_times[0][0] - start, open_times[1][0] - start, open_times[2][0] - start,
-               open_times[3][0] - start);
+      for (int q = 0; q < 4; q++)
+        $display("[%0d] OPENs on port %0d after CLOSED on every phy: phys %0d %0d %0d %0d at %0d %0d %0d %0d", core_cycle,
+                 q, open_phys[q][0], open_phys[q][1], open_phys[q][2], open_phys[q][3], open_times[q][0] - start,
+                 open_times[q][1] - start, open_times[q][2] - start, open_times[q][3] - start);
       for (int i = 1; i < 4; i++)
-        if (open_times[order[i]][0] <= open_times[order[i - 1]][0])
+        if (open_times[port_order[i]][0] <= open_times[port_order[i - 1]][0])
           error($sformatf("port %0d granted at %0d, not after port %0d at %0d, so the releases after phy 4 were not served round robin",
-                          order[i], open_times[order[i]][0] - start, order[i - 1], open_times[order[i - 1]][0] - start));
+                          port_order[i], open_times[port_order[i]][0] - start, port_order[i - 1],
+                          open_times[port_order[i - 1]][0] - start));
+      for (int q = 0; q < 4; q++)
+        for (int i = 0; i < 4; i++)
+          if (open_phys[q][i] != phy_order[q][i])
+            error($sformatf("OPEN %0d on port %0d after CLOSED on every phy went to phy %0d, expected phy %0d by round-robin release",
+                            i, q, open_phys[q][i], phy_order[q][i]));
     end
     wait_drained(3000, "release order");
     wait_idle(2000);
