@@ -151,6 +151,7 @@ module conn_sched_tb;
   bit record_opens = 1'b0;
   longint open_times[4][$];
   int open_targets[4][$];
+  int open_phys[4][$];
   int watch_target = -1;
   longint watch_times[$];
   bit measure_a2d = 1'b0;
@@ -304,6 +305,7 @@ module conn_sched_tb;
       if (link_cmd_data[109:108] == CMD_OPEN && record_opens) begin
         open_times[link_cmd_data[127:126]].push_back(core_cycle);
         open_targets[link_cmd_data[127:126]].push_back(int'(link_cmd_data[107:97]));
+        open_phys[link_cmd_data[127:126]].push_back($clog2(link_cmd_data[125:110]));
       end
       if ($onehot(link_cmd_data[125:110]))
         a2d_start[$clog2(link_cmd_data[125:110])] = 0;
@@ -1134,6 +1136,88 @@ module conn_sched_tb;
     end
     if (lost_events != 1)
       error($sformatf("%0d events dropped by full FIFOs, expected 1", lost_events));
+  endtask
+
+  // End a connection on every phy in one link cycle, one release after a lone release on phy 4.
+  // The releases are served round robin from phy 5, two cycles or more apart, so the phys of each
+  // port come free in the order 5, 6, 7, 4, then 8 to 11, 12 to 15 and 0 to 3. With four targets
+  // queued for each port, every freed phy takes the next grant of its port in that order, and the
+  // first grants of the ports follow the order of ports 1, 2, 3 and 0.
+  task automatic release_order();
+    int port_order[4] = '{1, 2, 3, 0};
+    int phy_order[4][4] = '{'{0, 1, 2, 3}, '{5, 6, 7, 4}, '{8, 9, 10, 11}, '{12, 13, 14, 15}};
+    int t;
+    longint start;
+    bit complete;
+    csr_write_reg(REG_INACT_TIME, 32'd4000);
+    prepare_targets(1100, 33, 1);
+    wait_idle(2000);
+
+    // Leave the last release on phy 4
+    target_mask[1100] = 4'b0010;
+    add_frame(1100);
+    wait_drained(2000, "lone release");
+    wait_idle(200);
+    if (model.target[4] != 1100)
+      error($sformatf("target 1100 went to phy %0d's port, expected phy 4", model.target[4]));
+
+    // Hold one connection on every phy, then queue four more targets for each port
+    for (int i = 0; i < PHYS; i++) begin
+      t = 1101 + i;
+      target_mask[t] = 4'(1 << (i / 4));
+      add_frame(t, 1'b0, 1'b1);
+    end
+    wait_all_open(3000, "release order");
+    for (int i = 0; i < 16; i++) begin
+      t = 1117 + i;
+      target_mask[t] = 4'(1 << (i % 4));
+      add_frame(t);
+    end
+    wait_source_empty(200);
+    wait_core(40);
+
+    // CLOSED on every phy in one link cycle
+    for (int q = 0; q < 4; q++) begin
+      open_times[q].delete();
+      open_targets[q].delete();
+      open_phys[q].delete();
+    end
+    record_opens = 1'b1;
+    for (int p = 0; p < PHYS; p++) begin
+      link.clear_phy(p);
+      link.inject(p, 8'h30);
+    end
+    start = core_cycle;
+    complete = 1'b0;
+    while (!complete && core_cycle - start < 1000) begin
+      @(posedge core_clk);
+      complete = 1'b1;
+      for (int q = 0; q < 4; q++)
+        if (open_times[q].size() < 4)
+          complete = 1'b0;
+    end
+    record_opens = 1'b0;
+    if (!complete) begin
+      error("fewer than four OPENs on some port after CLOSED on every phy");
+    end else begin
+      for (int q = 0; q < 4; q++)
+        $display("[%0d] OPENs on port %0d after CLOSED on every phy: phys %0d %0d %0d %0d at %0d %0d %0d %0d", core_cycle,
+                 q, open_phys[q][0], open_phys[q][1], open_phys[q][2], open_phys[q][3], open_times[q][0] - start,
+                 open_times[q][1] - start, open_times[q][2] - start, open_times[q][3] - start);
+      for (int i = 1; i < 4; i++)
+        if (open_times[port_order[i]][0] <= open_times[port_order[i - 1]][0])
+          error($sformatf("port %0d granted at %0d, not after port %0d at %0d, so the releases after phy 4 were not served round robin",
+                          port_order[i], open_times[port_order[i]][0] - start, port_order[i - 1],
+                          open_times[port_order[i - 1]][0] - start));
+      for (int q = 0; q < 4; q++)
+        for (int i = 0; i < 4; i++)
+          if (open_phys[q][i] != phy_order[q][i])
+            error($sformatf("OPEN %0d on port %0d after CLOSED on every phy went to phy %0d, expected phy %0d by round-robin release",
+                            i, q, open_phys[q][i], phy_order[q][i]));
+    end
+    wait_drained(3000, "release order");
+    wait_idle(2000);
+    csr_write_reg(REG_INACT_TIME, 32'd100);
   endtask
 
   // Check the round-robin order of port 0 while its only ready phy is busy through most picks
@@ -2212,13 +2296,29 @@ module conn_sched_tb;
   task automatic test_exhaust();
     bit [31:0] data;
     int t;
+    longint start;
     startup(16'h0FFF);
     configure(16'd64, 20'd20000, 24'h004011);
     prepare_target(7);
     prepare_targets(1024, 250, 4);
+    prepare_targets(48, 16, 1);
+
+    // Set one eligibility row for ports 0 and 3, then clear half of it by grants on port 0.
+    // Port 3 has no ready phy until the end of the run, so its grants in this row come from
+    // the row as stored tens of thousands of cycles earlier, long past any write bypass.
+    for (int i = 0; i < 16; i++) begin
+      target_mask[48 + i] = (i % 2 == 0) ? 4'b1000 : 4'b1001;
+      add_frame(48 + i);
+    end
+    wait_source_empty(200);
+    start = core_cycle;
+    for (int i = 1; i < 16; i += 2)
+      while (model.queued(48 + i) > 0 && core_cycle - start < 2000)
+        @(posedge core_clk);
+    wait_idle(2000);
 
     // Fill the pool with frames for targets that only port 3 reaches
-    for (int i = 0; i < 1016; i++) begin
+    for (int i = 0; i < 1008; i++) begin
       t = 1024 + (i % 250) * 4;
       target_mask[t] = 4'b1000;
       add_frame(t);
@@ -2263,6 +2363,12 @@ module conn_sched_tb;
     phys_up(16'hF000);
     wait_drained(40000, "full pool");
     wait_idle(3000);
+    for (int i = 0; i < 16; i++)
+      if (model.target_opened[48 + i] != 1)
+        error($sformatf("target %0d of the stored row opened %0d times, expected once", 48 + i,
+                        model.target_opened[48 + i]));
+    $display("[%0d] stored eligibility row checked, port 3 granted it up to %0d cycles after it was written", core_cycle,
+             core_cycle - start);
     check_rest("after exhaustion");
   endtask
 
@@ -2714,6 +2820,7 @@ module conn_sched_tb;
     disp_ready_percent = 100;
     wait_idle(2000);
     event_pairs();
+    release_order();
     model.summary();
     if (model.close_reason[0] == 0 || model.close_reason[1] == 0 || model.close_reason[2] == 0)
       error("a close condition was not reached");
