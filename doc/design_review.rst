@@ -6,7 +6,8 @@ The architecture was reviewed before any design work, from the requirements and 
 plan alone and independently of their authors, by working concrete cases through the
 plan and recomputing its budgets. Only faults shown by a failing case were kept, and
 the plan was then fixed. Rows 1 to 13 come from that review, rows 14 to 19 from a second
-reading of the fixed plan, and rows 20 and 21 from the first sign-off of the routed block. A serious case loses or duplicates frames, stalls traffic
+reading of the fixed plan, rows 20 and 21 from the first sign-off of the routed block, and rows 22 to 28 from a
+reading of the signed-off design and its records. A serious case loses or duplicates frames, stalls traffic
 or misses a requirement. The fixes are described in *Connection scheduler
 specification* and the visible behaviour in *Connection scheduler interface*.
 
@@ -106,6 +107,36 @@ specification* and the visible behaviour in *Connection scheduler interface*.
     two core flops ahead of its                         synchronizer.                           check, runs reg_reset
     synchronizer, and can glitch when a                                                         and reset_sweep
     register port reset drops the request.
+22  The signed-off database was built on 12   serious   The flow pins 12 threads and stops on   run P9
+    threads while the flow defaulted to 8. A            any other count. The release database
+    clean checkout then takes other routing             is built from a clean clone.
+    and repair paths, and its setup slack
+    (+11.6 ps) is within the 2% that the
+    record check allows.
+23  The specification still gives the plan's  minor     The unit table gives each unit's count  run P9, unit_cells.py
+    51,520 instances, against 66,757                    from the hierarchical netlist, and the
+    synthesized cells.                                  largest differences are explained.
+24  Mutants 5, 7 and 18 survive. The release  minor     The release order is specified (round   run close, mutants check
+    order is not specified, so nothing                  robin from the phy after the last one
+    checks it.                                          released) and checked. Mutants 7 and
+                                                        18 stay listed with their reasons.
+25  A link layer that overruns an event FIFO  minor     The outcome is specified (dropped       run link_reset
+    meets untested full and drop logic, and             without a record, the phy acts as if
+    its outcome is not specified.                       the event was never sent) and the
+                                                        bench overruns one phy with link_clk
+                                                        at 1 ns.
+26  Two ports share targets and one trails    serious   A scan skips the target that the port   run arbiter
+    the other by one phase. Its picks of                one phase ahead picks in the same
+    shared targets are dropped, and it makes            cycle (pick rule 9).
+    one decision every 6.3 cycles.
+27  Repair buffers build the core clock       minor     Moving the pin over the root widened    run C1
+    trunk from the pin to the tree's root.              the register spread and lost 5 ps of
+                                                        hold, so the repaired trunk stays
+                                                        (clocking section).
+28  The specification gave an order of the    minor     The specification gives the engine's    run reject, run backoff
+    target-state port's clients that the                order: backoff entries and register
+    retry engine does not follow.                       accesses come ahead of the connection
+                                                        managers.
 ==  ========================================  ========  ======================================  ========================
 
 The review also recomputed and found sound the macro area of 20,273 um2 and the
