@@ -133,7 +133,7 @@ specification* and the visible behaviour in *Connection scheduler interface*.
     trunk from the pin to the tree's root.              the register spread and lost 5 ps of
                                                         hold, so the repaired trunk stays
                                                         (clocking section).
-28  The specification gave an order of the    minor     The specification gives the engine's    run reject, run backoff
+28  The specification gave an order of the    minor     The specification gives the engine's    no run checks the order
     target-state port's clients that the                order: backoff entries and register
     retry engine does not follow.                       accesses come ahead of the connection
                                                         managers.
