@@ -59,6 +59,73 @@ proc eco_swap {inst from to} {
   return 1
 }
 
+# Speed up the failing setup paths
+# Move one combinational cell of each setup path under the margin one flavour down (R to L,
+# L to SL), from the endpoint towards the launching register, and time again. The timer lists
+# a path's pins from the endpoint back. A swap stays
+# only if the worst setup slack does not drop and hold stays above its margin.
+set setup_margin 2.0
+set hold_floor [expr {min([sta::worst_slack_cmd min], [sta::time_ui_sta 1.0])}]
+
+proc eco_setup_cells {end} {
+  set cells {}
+  set names {}
+  foreach pin [lrange [[$end path] pins] 1 end] {
+    set cell [get_cells -of_objects $pin]
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {[$master findMTerm CLK] ne "NULL" || [$master isBlock]} {
+      break
+    }
+    set name [get_full_name $cell]
+    if {$name ni $names} {
+      lappend names $name
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+proc eco_speed {inst from to floor} {
+  set twin [eco_twin $inst $from $to]
+  if {$twin eq ""} {
+    return 0
+  }
+  set old [get_lib_cells -quiet */[[[sta::sta_to_db_inst $inst] getMaster] getName]]
+  set setup [sta::worst_slack_cmd max]
+  replace_cell $inst $twin
+  if {[sta::worst_slack_cmd max] < $setup || [sta::worst_slack_cmd min] < $floor} {
+    replace_cell $inst [lindex $old 0]
+    return 0
+  }
+  return 1
+}
+
+set setup_swaps 0
+set tried [dict create]
+for {set round 0} {$round < 40} {incr round} {
+  set picks [dict create]
+  foreach end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -sort_by_slack] {
+    foreach cell [eco_setup_cells $end] {
+      set name [get_full_name $cell]
+      if {![dict exists $tried $name]} {
+        dict set picks $name $cell
+        break
+      }
+    }
+  }
+  if {[dict size $picks] == 0} {
+    break
+  }
+  dict for {name cell} $picks {
+    dict set tried $name 1
+    if {[eco_speed $cell R L $hold_floor] || [eco_speed $cell L SL $hold_floor]} {
+      incr setup_swaps
+    }
+  }
+}
+puts [format "eco: %d swaps for setup in %d rounds, worst setup slack %.2f ps" $setup_swaps $round \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
 # Slow the hold paths
 # Move one data-path cell of each failing hold path one flavour up (SL to L, L to R), from
 # the launching register towards the endpoint, and time again. Names are taken before any
