@@ -20,6 +20,84 @@ foreach corner $::env(CORNERS) {
 }
 set block [ord::get_db_block]
 
+# Give far registers of a clock net a leaf buffer of their own
+# The tree builder can hang a register on a branch net far from its buffer. In P9 the two
+# scan_link_q flops sat 66 and 96 um from clkbuf_2_0_0_link_clk, and their clock pins saw
+# 79 ps of slew at TT against the limit of 60. Each such group gets a buffer at its middle,
+# only the two nets are routed again, and the block is extracted anew.
+set dbu [$block getDbUnitsPerMicron]
+set far_groups {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 60 * $dbu} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far]} {
+    lappend far_groups [list $net $far]
+  }
+}
+
+if {[llength $far_groups]} {
+  remove_fillers
+  source [file join [file dirname [info script]] global_route.tcl]
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set leaf 0
+  foreach group $far_groups {
+    lassign $group net far
+    set xs {}
+    set ys {}
+    set pins {}
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    odb::dbWire_destroy [$net getWire]
+    set inserted [insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0] -net [get_nets [$net getName]] \
+      -load_pins $pins -location [list $x $y] -buffer_name eco_clock_leaf_$leaf -net_name eco_clock_leaf_${leaf}_net]
+    set buffer [sta::sta_to_db_inst $inserted]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    puts [format "eco: %s gets %s at (%.1f, %.1f) for %d registers" [$net getName] [$buffer getName] $x $y [llength $far]]
+    incr leaf
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  source [file join [file dirname [info script]] detail_route.tcl]
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -or_seed 42 -verbose 1
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/7_eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/7_eco.spef
+  }
+}
+puts "eco: [llength $far_groups] clock nets given leaf buffers for far registers"
+
 # Report the misses
 proc eco_report {stage} {
   puts "eco: $stage"
