@@ -36,14 +36,12 @@ uncertainty, hold at FF. Total negative slack is 0 in every mode and corner.
 
 ## Status
 
-RTL freeze is declared at commit `bd009fb`: the P8 runs call for no RTL change. The outline is frozen
-from that RTL's scan netlist (below). From here an RTL change needs a reason from a report, a review or
-a failing test.
-
-The block is signed off: `make signoff` at commit `0413c4b` on the P8 database ended in
-`SIGNOFF PASS conn_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
-The pending list is empty. The commits after `0413c4b` change only documents, run records and
-`scripts/excerpts.py`.
+The figures above are of P8, the RTL of `bd009fb`, which was signed off (`make signoff` at commit
+`0413c4b` ended in `SIGNOFF PASS conn_sched: 29 passed`). One RTL change has landed since, in
+`1b95068`: the port arbiter skips the target that the port one phase ahead picks in the same cycle,
+because the `arbiter` run measured 6.333 cycles per decision for a port that shares targets. The
+release run of the current RTL (P9, from a fresh clone on the pinned 12 threads) is in progress, so
+the current design is not yet signed off.
 
 Outline: the floorplan hook sums the scan netlist of `bd009fb`, each plain flop at the size of its scan
 twin: cells 8,813.2 um2 and macros 20,273.2 um2, 29,086.3 um2 in all. At 56% that is a core of
