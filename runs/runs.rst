@@ -30,6 +30,10 @@ P8      ``42ec917``                 routed       +11.6       0           +1.6   
 P8      ``42ec917``                 ECO          +11.6       0           +1.6      0          n/a    73,896      9,757
 C1      P8's flow, clock pin moved  clock tree   +0.21       0           +9.75     not run    n/a    not read    not read
 C1      P8's flow, clock pin moved  global rte   +0.36       0           +8.38     0          n/a    not read    not read
+P9      ``dfc0589``                 clock tree   -1.19       -1.19       +4.60     not run    n/a    not read    not read
+P9      ``dfc0589``                 global rte   +0.20       0           +5.70     0          n/a    not read    not read
+P9      ``dfc0589``                 routed       -0.03       -0.03       +3.90     0          0      75,270      not read
+P9      ``62a1a53``                 ECO          +6.4        0           +5.2      0          0      75,270      9,873
 ======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
 
 The cell count of P4 at global route includes the tap cells. The clock tree row of P8 is read
@@ -51,3 +55,4 @@ Records
   route was not run
 * P8: the frozen RTL (``bd009fb``) with the frozen outline, routed, and its sign-off runs
 * C1: ``core_clk`` pin moved over the root of its tree, to global routing
+* P9: release build from a fresh clone, its ECO passes and its sign-off

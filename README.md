@@ -5,43 +5,63 @@ frame descriptors for up to 2,048 targets, picks targets round robin for four wi
 on the phys of each port, streams each target's frames to the dispatch bus and closes the connection again.
 It is built flat in ASAP7 with a restricted cell list, at 825 MHz, with 20 SRAM macros.
 
-![routed block, run P8: metal layers M2 to M7, macro columns with their M4 pins and power straps](runs/layout_p8.png)
+![routed block, run P9: metal layers M2 to M7, macro columns with their M4 pins and power straps](runs/layout_p9.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column; the runs are recorded in `runs/`. The routed
-figures are from P8: the flow of commit `42ec917` (RTL as in `bd009fb`, outline frozen) and its
-sign-off runs at commits `7d34a86`, `d041f76` and `0413c4b`, which gave the same figures
-(`runs/p8_routed_signoff.rst`; excerpts in `runs/p8_excerpts/`). Setup is at SS with 5% OCV and 30 ps
+figures are from P9, the release build: the flow of commit `dfc0589` from a fresh clone with an
+empty build folder on the pinned 12 threads, its ECO stage and sign-off at commit `62a1a53`
+(`runs/p9_release.rst`; excerpts in `runs/p9_excerpts/`). Setup is at SS with 5% OCV and 30 ps
 uncertainty, hold at FF. Total negative slack is 0 in every mode and corner.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 825 MHz (1,212 ps) at SS | setup func +11.6 ps SS, +290.8 TT, +382.8 FF; shift +257.1 SS, +559.1 TT, +712.8 FF | P8 sign-off |
-| hold | met at every corner | func and shift +18.9 ps SS, +12.2 TT, +1.6 FF | P8 sign-off |
-| gate-level simulation | every run on both netlists | 20 of 20 items (10 runs, three random starts and all ones) | P8 sign-off at `0413c4b` |
-| size | about 50,000 instances after scan | 66,555 synthesised, 73,896 placed after the tree and repair (60,084 without buffers and ties) | P8 |
-| memories | 20 SRAM macros | 20 | P8 |
-| outline | 56% of the core, 1.2 to 1 | die 254.988 x 212.490 um (54,182 um2), core 249.804 x 208.170 um; utilization 58.3% routed | P8 |
-| routing | clean | 0 router violations, 0 antenna violations, DRC 0 (109,130 markers in 16 rules that stock blocks break, not judged), LVS clean | P8 sign-off |
-| banned cells | 0 | 0 | P8 |
-| SLVT share | at most 28% | 0.6% (447 of 73,896) | P8 |
-| IR drop | 2% per rail | 1.09% VDD (7.63 mV), 0.85% VSS (5.97 mV) | P8 sign-off |
-| power | reported | 108.5 mW at TT, 91.6 mW of it in macros, on the workload at the signed-off clocks | P8 sign-off |
-| clock slew, port skew | 60 ps at TT, 5% or 30 ps | 43.5 ps, 49.0 ps (clocks check passed) | P8 sign-off |
-| scan | 32 chains of at most 600 flops | 22 of 322, 6 of 323 (core), 331 and 332 (link), 44 and 45 (register port) | P8 |
-| enqueue, dispatch, pick, accept to dispatch | 2, 1, 4 cycles, 6 cycles | 1.996, 1.000, 3.800, 4 | P8 sign-off, bench |
-| coverage | 90% of lines and branches | 99.1% and 98.5% | P8 sign-off |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 | P8 sign-off |
+| clock | 825 MHz (1,212 ps) at SS | setup func +6.4 ps SS, +267.6 TT, +365.3 FF; shift +347.3 SS, +599.8 TT, +718.8 FF | P9 sign-off |
+| hold | met at every corner | func and shift +3.9 ps SS, +4.9 TT, +5.2 FF | P9 sign-off |
+| clock slew, port skew | 60 ps at TT, 5% or 30 ps | **79.3 ps, missed at 6 of 9,774 clock pins (open)**; port skew 54.4 ps (core_clk, SS) | P9 sign-off |
+| gate-level simulation | every run on both netlists | 20 of 20 items (10 runs, three random starts and all ones) | P9 sign-off |
+| size | about 50,000 instances after scan, as corrected in the specification's unit table: 66,757 | 66,757 synthesized, 75,270 after the tree and repair (60,264 without buffers and ties) | P9 |
+| memories | 20 SRAM macros | 20 | P9 |
+| outline | frozen at RTL freeze: die 254.988 x 212.490 um | die 254.988 x 212.490 um (54,182 um2), core 249.804 x 208.170 um; the three outline goals pass | P9 sign-off |
+| routing | clean | 0 router violations, 0 antenna violations, DRC 0 on 115 windows (108,469 markers in 17 rules that stock blocks break, not judged), LVS clean | P9 sign-off |
+| banned cells | 0 on the routed netlist | 0 | P9, `check_cells.py` in `make signoff` |
+| SLVT share | at most 28% | 0.3% (250 of 75,270) | P9, `check_cells.py` in `make signoff` |
+| IR drop | 2% per rail | 0.88% VDD (6.18 mV), 0.85% VSS (5.94 mV) | P9 sign-off |
+| power | reported | 108.6 mW at TT, 91.6 mW of it in macros, on the workload at the signed-off clocks | P9 sign-off |
+| scan | 32 chains of at most 600 flops | 22 of 322, 6 of 323 (core), 331 and 332 (link), 44 and 45 (register port) | P9 |
+| enqueue, dispatch, pick, accept to dispatch | 2, 1, 4 cycles, 6 cycles | 1.996, 1.000, 3.867, 4 | P9 sign-off, bench |
+| coverage | 90% of lines and branches | 99.2% and 98.9% | P9 sign-off |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 | P9 sign-off |
 
 ## Status
 
-The figures above are of P8, the RTL of `bd009fb`, which was signed off (`make signoff` at commit
-`0413c4b` ended in `SIGNOFF PASS conn_sched: 29 passed`). One RTL change has landed since, in
-`1b95068`: the port arbiter skips the target that the port one phase ahead picks in the same cycle,
-because the `arbiter` run measured 6.333 cycles per decision for a port that shares targets. The
-release run of the current RTL (P9, from a fresh clone on the pinned 12 threads) is in progress, so
-the current design is not yet signed off.
+Release 1.0 is built from commit `62a1a53`, and it is **not signed off**. `make signoff` on the
+release build ended in `SIGNOFF OPEN conn_sched (not signed off): 27 passed; open: clocks; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`. The open item is the clock pin slew at
+TT: six register clock pins reach 79.3 ps against the limit of 60 ps (two link-domain scan-out flops
+96 and 66 um from their branch buffer, and four `rate` flops behind the gated `field_clk` of phys 11
+and 4). They stand in `signoff/pending` with their figures and cause. Every other check passed,
+among them setup and hold in both modes at SS, TT and FF, DRC, LVS, IR drop, the lock and the three
+outline goals. The views were built from this database.
+
+P9 started from a fresh clone at `dfc0589` with an empty build folder, on the pinned 12 threads, after
+every RTL, constraint, flow and view change had landed. Its routed block ended at -0.03 ps of setup,
+and the ECO stage had no setup step. `50aabe4` added one, which made two threshold-voltage swaps and
+gave +6.44 ps. A clock leaf step for the far registers (`1c6aac7`) stopped detailed routing with
+DRT-1231 and was taken out again (`d45f1ed`). Each time the same build was pulled to the new commit
+and `make signoff` ran again from the ECO stage, the only stage whose input had changed. The build was
+not repeated from a fresh clone at `62a1a53`, which differs from `dfc0589` in the ECO script, the
+pending list and documents. Only documents and run records change after `62a1a53`.
+
+The flow pins 12 threads and stops on any other count, because detailed routing and repair take other
+paths at another count. A placement of the same RTL in another folder gave the same figures as P9 at
+the clock tree (-1.19 ps setup, +4.60 ps hold) and at global routing (+0.20 ps, +5.70 ps).
+
+RTL freeze was declared at `bd009fb`. One RTL change came after it, in `1b95068`: the port arbiter
+skips the target that the port one phase ahead picks in the same cycle. The failing `arbiter` run (a
+port sharing targets measured 6.333 cycles per decision) is its reason. The outline is unchanged since
+the freeze, and the lock holds it as three goals.
 
 Outline: the floorplan hook sums the scan netlist of `bd009fb`, each plain flop at the size of its scan
 twin: cells 8,813.2 um2 and macros 20,273.2 um2, 29,086.3 um2 in all. At 56% that is a core of
@@ -51,36 +71,54 @@ gives the die of 254.988 x 212.490 um, 54,182 um2, 1.2000 to 1. `flow/config.mk`
 the hook prints the derived and the fixed outline side by side.
 
 Closed:
-- specification, interface, design review (21 cases, each with its fix and covering run) and
+- specification, interface, design review (28 cases, each with its fix and covering run) and
   integration notes in `doc/`; two Murphi models (`make model`)
 - full RTL and the self-checking testbench; the bench drives every input on the falling edge of its
   clock, and the design's assertions are enabled once every domain has been held in reset
-- cell-list script and banned-cell check; constraints for `func` and `shift`; floorplan, pins, power grid,
-  scan (32 chains, stitched by placement within each domain), clock trees, routing and timing ECO
-  scripts; floorplan check, scan shift simulation and four-state reset simulation, each seen failing on
-  a bad input
-- the routed block of the frozen RTL (P8): detailed routing converged to 0 violations, GDS written,
-  and sign-off in both modes at SS, TT and FF with every timing, electrical, IR, DRC and LVS check
-  passing
-- CI runs coverage as well as the design, bench and mutant checks
+- cell-list script and banned-cell check, run on the routed netlist in `make signoff`; constraints for
+  `func` and `shift`; floorplan, pins, power grid, scan (32 chains, stitched by placement within each
+  domain), clock trees, routing and timing ECO scripts; floorplan check, scan shift simulation,
+  four-state reset simulation and view read-back, each seen failing on a bad input (`make cases`)
+- the port arbiter fix of `1b95068`: two ports that share targets each make one decision every 3.3
+  to 3.8 cycles with their rounds up to three link cycles apart (run `arbiter`)
+- the release order of the sixteen phys is specified and checked (run `close`), which catches
+  mutant 5 of the earlier draw; the event FIFO overrun is specified and run (`link_reset`)
+- the unit table of the specification from the synthesized netlist, against the plan
+- hand-off views of every signed-off corner (`make views`, `doc/integration.rst`)
+- the release build P9 from a fresh clone on the pinned thread count, and its views
 
-Open (weaknesses outside the sign-off checks, listed so that the block's users know them):
-- mutant survivors: 5 (`release_arb.sv` line 41, the release pick's pointer compare: the
-  specification gives no release order that a test could check), 7 (`retry.sv` line 309, bit 5 of the
-  sweep wait counter stuck at 0: the guard acts at 63 cycles of waiting, which no run reaches (51 at
-  most), and the specification gives no sweep bound that a test could force) and 18 (write clock of
-  the eligibility RAM inverted: the read bypass of `queue_mgr.sv` lines 748 to 764 hides the write, so no output shows it).
-  The check passes at 27 of 30 and 20 of 20
-- the event FIFO of each phy cannot be filled to its depth of four with legal link traffic. Only the
-  `link_reset` run fills one, with `link_clk` raised to 1.0 ns, outside the stated clocks. An event
-  that meets a full FIFO is dropped without a record, and a dropped CLOSED leaves the phy holding its
-  target, with no timer, until the link layer sends CLOSED, BREAK or PHY_STATUS down or a reset comes
-- the two-port arbiter check passes only with the rounds aligned by the link model; a port that trails
-  another on shared targets can lose most of its picks, as the specification states
-- size: 66,555 synthesised cells against about 50,000 planned (the queue manager is the largest unit)
+Open:
+- the clock pin slew at TT (79.3 ps at 6 pins against 60 ps), listed in `signoff/pending`. The fix
+  is a leaf buffer for registers far from their clock driver, made in the clock tree stage before
+  routing, or an ECO that keeps the fill and routes only the changed nets. Neither has been run
+- mutant 28 (`queue_mgr.sv` line 552, bit 34 of `clear_row` stuck at 1), drawn after the port arbiter
+  change, survives and has no test yet
+
+Weaknesses outside the sign-off checks, listed so that the block's users know them:
+- mutant survivors 7 and 18. Mutant 7 (`retry.sv` line 309, bit 5 of the sweep wait counter stuck
+  at 0) shows only when a sweep visit waits 32 cycles or more. A run that kept the target-state port
+  about 87% busy with rejects left the sweep at most about 15 cycles waiting, and no legal load
+  found so far starves it longer. Mutant 18 (write clock of the eligibility RAM inverted) writes the
+  same word half a cycle early. Every write-port input comes from flops on the same edge, and the
+  only read that could see the difference is merged with that write, so no legal input can tell it
+  apart. The `exhaust` run checks a stored row read back 14,700 cycles after its write. The check
+  passes at 27 of 30 and 20 of 20, with 7, 18 and 28 surviving
+- an event that meets a full event FIFO is dropped without a record. The FIFO cannot fill at the
+  stated clocks; the `link_reset` run fills one with `link_clk` raised to 1.0 ns, outside them. A
+  dropped CLOSED leaves the phy holding its target, with no timer, until the link layer sends
+  CLOSED, BREAK or PHY_STATUS down or a reset comes
+- the two-port checks cover pairs of ports, not all four ports sharing one set of rows
+- the `core_clk` and `reg_clk` trunks from the pins to the tree roots are built by the flow's
+  clock net repair (three and two SLVT buffers). Moving the pin over the root cost hold and skew
+  (run C1), so the pin plan stays
+- size: 66,757 synthesized cells against the plan's 51,520 (the specification's unit table gives
+  the causes); the locked ceiling is 100,000
 - the macros have typical timing views only, so paths through them are estimates at SS and FF, and
-  their power is what their Liberty states
-- hold at FF is +1.6 ps at the worst endpoint, the smallest margin of the block
+  the SRAM arcs in the block's timing models are estimates too
+- the shift-mode SDC of the views is the project's constraint file; the setup figure that the
+  read-back prints for it (690 ps) differs from the sign-off's shift figure, which also applies the
+  tester budgets of the sign-off configuration
+- bus pins are not placed in bit order; `doc/tables/pin_bits.csv` gives each bit's position
 
 Tools: the project needs the `signoff` command, OpenROAD-flow-scripts, Yosys with read_slang, Verilator,
 Icarus Verilog, KLayout and rumur, as installed on this machine.
@@ -114,10 +152,10 @@ Debian package `rumur`.
 | `make ci` | the test command: lint, documents, reset simulation, bad-input cases, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and placement, banned-cell and floorplan checks, `signoff run --early` on the placed database |
 | `make function` | the testbench runs through `signoff` |
 | `make -f flow/flow.mk place` | restricted cell list, synthesis, floorplan, scan, placement into `build/flow/` |
-| `make signoff` | the whole flow to the ECO stage, GDS and views, scan shift, cell-list check, four-state reset simulation and `signoff run` in both modes at SS, TT and FF, outside CI (about 2 h on 12 threads, 36 GB, then 45 min) |
+| `make signoff` | the whole flow to the ECO stage on the pinned 12 threads, GDS and views, scan shift, cell-list check of the routed netlist, four-state reset simulation and `signoff run` in both modes at SS, TT and FF, outside CI (P9: 1 h 56 min to the ECO stage at a peak of 34.8 GB, then about 1 h) |
 | `make views` | hand-off views (GDS, LEF, both netlists, SS, TT and FF timing models, SPEF, SDC of each mode) from the final database into `build/views/`, each read back in OpenROAD or KLayout |
 | `make cases` | the own checks on their bad inputs in `tests/cases/`, each expected to fail |
-| `make picture PICTURE=runs/layout_p8.png` | layout picture of the routed block |
+| `make picture PICTURE=runs/layout_p9.png` | layout picture of the routed block |
 | `scripts/excerpts.py` | worst paths, congestion and IR excerpts of a sign-off run for `runs/` |
 | `make model` | the two Murphi models, outside CI |
 | `scripts/scan_shift.sh DB` | scan shift through every chain of a database |
