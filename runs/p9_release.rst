@@ -110,8 +110,13 @@ the slew limit are the two scan-out flops of the link domain (79.3 and 73.6 ps) 
 ``rate`` flops behind the gated ``field_clk`` of phys 11 and 4 (77.4 and 63.5 ps), all timed at TT
 on the routed wires. They stand in ``signoff/pending``. The block is therefore not signed off.
 
-``signoff run signoff/conn_sched.toml --release`` then ran on the same build. Its verdict is
-given in the README once it has ended.
+``signoff run signoff/conn_sched.toml --release`` then ran on the same build in 43 min. Under the
+release bars the open item fails, and the record check compared the figures with the renewed
+``runs/signoff.csv``::
+
+    FAIL  clocks       20 of 22 items passed, 1492 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL conn_sched (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ================================  ==============  ==============
 figure                            P8              P9

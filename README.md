@@ -43,7 +43,9 @@ TT: six register clock pins reach 79.3 ps against the limit of 60 ps (two link-d
 96 and 66 um from their branch buffer, and four `rate` flops behind the gated `field_clk` of phys 11
 and 4). They stand in `signoff/pending` with their figures and cause. Every other check passed,
 among them setup and hold in both modes at SS, TT and FF, DRC, LVS, IR drop, the lock and the three
-outline goals. The views were built from this database.
+outline goals. `signoff run signoff/conn_sched.toml --release` on the same build ended in
+`SIGNOFF FAIL conn_sched (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults`. Under the release bars an open item fails, and its record check
+passed against the renewed `runs/signoff.csv`. The views were built from this database.
 
 P9 started from a fresh clone at `dfc0589` with an empty build folder, on the pinned 12 threads, after
 every RTL, constraint, flow and view change had landed. Its routed block ended at -0.03 ps of setup,
