@@ -54,7 +54,8 @@ gave +6.44 ps. A clock leaf step for the far registers (`1c6aac7`) stopped detai
 DRT-1231 and was taken out again (`d45f1ed`). Each time the same build was pulled to the new commit
 and `make signoff` ran again from the ECO stage, the only stage whose input had changed. The build was
 not repeated from a fresh clone at `62a1a53`, which differs from `dfc0589` in the ECO script, the
-pending list and documents. Only documents and run records change after `62a1a53`.
+pending list and documents. After `62a1a53` only documents, run records and the wording of the
+pending rows change.
 
 The flow pins 12 threads and stops on any other count, because detailed routing and repair take other
 paths at another count. A placement of the same RTL in another folder gave the same figures as P9 at
