@@ -3,69 +3,117 @@
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] clock_report.tcl]
 
-# Split clock leaves that spread too far
-# Below a clock gate the tree builder clusters sinks loosely, and a few leaves reach registers
-# 45 to 160 um apart. Each such leaf is cut along its long side into pieces of about 30 um, and
-# each piece gets a sibling buffer of the same size.
-set dbu [$block getDbUnitsPerMicron]
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
+# Group registers so that none lies over 20 um from its group's centre
+# A group that spreads further is cut at its widest gap along its long side.
+proc register_groups {sinks limit} {
+  set count [llength $sinks]
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double($count)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double($count)}]
+  set reach [tcl::mathfunc::max {*}[lmap sink $sinks {expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}}]]
+  if {$count < 2 || $reach <= $limit} {
+    return [list [list $sinks [expr {round($x)}] [expr {round($y)}]]]
   }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sinks [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
+  set cut 1
+  set gap -1
+  for {set i 1} {$i < $count} {incr i} {
+    set step [expr {[lindex $sinks $i [expr {$wide ? 1 : 2}]] - [lindex $sinks [expr {$i - 1}] [expr {$wide ? 1 : 2}]]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $i
+    }
+  }
+  concat [register_groups [lrange $sinks 0 [expr {$cut - 1}]] $limit] [register_groups [lrange $sinks $cut end] $limit]
+}
+
+# Give far registers a clock buffer of their own
+# The tree builder clusters loosely below clock gates and hangs a few registers straight on branch
+# nets, so some registers sat 40 to 100 um from their driver, with clock pin slews up to 79 ps at TT
+# on the routed wires of P9. A leaf that spreads too far keeps its largest group, and each other
+# group gets a sibling of the leaf, fed from the leaf's input. On a branch net, every group of
+# registers over 20 um from the driver gets a new leaf buffer of the tree's size on that net.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {20 * $dbu}]
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set added 0
+set nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend nets $net
+  }
+}
+foreach net $nets {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set sinks {}
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set registers {}
+  set branch 0
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
-    if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      set sinks {}
-      break
+    set inst [$iterm getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set box [$iterm getBBox]
+      lappend registers [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } elseif {[llength [lmap term [$inst getITerms] {if {[$term getIoType] eq "OUTPUT" && [$term getNet] ne "NULL"} {set term} else continue}]]} {
+      set branch 1
     }
-    set box [$iterm getBBox]
-    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  if {[llength $sinks] < 4} {
+  if {[llength $registers] == 0} {
     continue
   }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set pieces [expr {int(ceil(double(max($width, $height)) / (30 * $dbu)))}]
-  set pieces [expr {min($pieces, [llength $sinks] / 2)}]
-  if {$pieces < 2} {
-    continue
+
+  # Pick the registers that move
+  if {$branch} {
+    set far [lmap sink $registers {
+      if {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y) <= $reach} continue
+      set sink
+    }]
+    if {[llength $far] == 0} {
+      continue
+    }
+    set groups [register_groups $far $reach]
+    set master $leaf_master
+    set feed $net
+  } else {
+    set groups [register_groups $registers $reach]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    set groups [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 0]] - [llength [lindex $b 0]]}}}} $groups]
+    set groups [lrange $groups 1 end]
+    set master [[$driver getInst] getMaster]
+    set feed [[[$driver getInst] findITerm A] getNet]
   }
-  set sinks [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
-  set leaf [$driver getInst]
-  set size [expr {double([llength $sinks]) / $pieces}]
-  for {set piece 1} {$piece < $pieces} {incr piece} {
-    set members [lrange $sinks [expr {int(round($piece * $size))}] [expr {int(round(($piece + 1) * $size)) - 1}]]
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / [llength $members])}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] / [llength $members])}]
-    set name "[$leaf getName]_split_$piece"
-    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+
+  # Place a buffer at the middle of each group
+  foreach group $groups {
+    lassign $group members x y
+    set name "clkbuf_far_[incr added]"
+    set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-    set piece_net [odb::dbNet_create $block "${name}_net"]
-    $piece_net setSigType CLOCK
-    [$buffer findITerm Y] connect $piece_net
+    [$buffer findITerm A] connect $feed
+    set group_net [odb::dbNet_create $block "clknet_far_$added"]
+    $group_net setSigType CLOCK
+    [$buffer findITerm Y] connect $group_net
     foreach sink $members {
       [lindex $sink 0] disconnect
-      [lindex $sink 0] connect $piece_net
+      [lindex $sink 0] connect $group_net
     }
+    puts [format "post_cts: %s takes %d registers of %s %s" $name [llength $members] [$net getName] \
+      [expr {$branch ? "off the branch" : "off the leaf"}]]
   }
-  incr split
-  puts [format "post_cts: split %s (%d sinks over %.0f x %.0f um) into %d" [$net getName] [llength $sinks] \
-    [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] $pieces]
 }
-puts "post_cts: $split clock leaves split"
+puts "post_cts: $added buffers added for far registers"
 
 # Move each register leaf to the middle of its registers
 # The tree builder leaves many leaf buffers at their branch points, up to 60 um from the registers
