@@ -1341,6 +1341,89 @@ module conn_sched_tb;
              core_cycle, port, interval);
   endtask
 
+  // Queues that stay valid while other targets of the same column empty theirs
+  // The queue-valid vector clears a target by row (target bits 10 to 5) and column (bits 4 to 0). Targets of
+  // rows 33 to 35 wait on port 3 with its phys down, while one target of each column empties its queue on port 0.
+  task automatic column_clears();
+    int waiting[$];
+    int emptying[$];
+    int expected[int];
+    int sent_before[int];
+    int t;
+    longint start;
+    for (int c = 0; c < 32; c++) begin
+      for (int row = 33; row <= 35; row++)
+        waiting.push_back(32 * row + c);
+      emptying.push_back(32 * ((7 * c + 3) % 16) + c);
+    end
+    prepare_unwritten(waiting);
+    prepare_unwritten(emptying);
+    foreach (waiting[i]) begin
+      target_mask[waiting[i]] = 4'b1000;
+      sent_before[waiting[i]] = model.target_dispatched[waiting[i]];
+      expected[waiting[i]] = 0;
+    end
+    foreach (emptying[i])
+      target_mask[emptying[i]] = 4'b0001;
+
+    // Take port 3 down
+    for (int p = 12; p < 16; p++)
+      link.inject(p, 8'h60);
+    start = core_cycle;
+    while ((model.ready[12] || model.ready[13] || model.ready[14] || model.ready[15]) && core_cycle - start < 500)
+      @(posedge core_clk);
+    wait_core(20);
+
+    // Queue one frame for every waiting target
+    foreach (waiting[i]) begin
+      add_frame(waiting[i]);
+      expected[waiting[i]]++;
+    end
+    wait_source_empty(1000);
+    wait_core(20);
+
+    // Empty one queue of each column, then append behind the waiting targets of that column
+    for (int c = 0; c < 32; c++) begin
+      t = emptying[c];
+      add_frame(t);
+      start = core_cycle;
+      while (model.queued(t) > 0 && core_cycle - start < 1000)
+        @(posedge core_clk);
+      if (model.queued(t) > 0)
+        error($sformatf("target %0d on port 0 still queued after %0d cycles", t, core_cycle - start));
+      wait_core(10);
+      for (int row = 33; row <= 35; row++) begin
+        add_frame(32 * row + c);
+        expected[32 * row + c]++;
+      end
+      wait_source_empty(200);
+    end
+    wait_idle(2000);
+
+    // Append once more after every column has been cleared
+    foreach (waiting[i]) begin
+      add_frame(waiting[i]);
+      expected[waiting[i]]++;
+    end
+    wait_source_empty(1000);
+    wait_core(20);
+    $display("[%0d] column clears: %0d frames wait for %0d targets on port 3", core_cycle, 3 * waiting.size(),
+             waiting.size());
+
+    // Bring port 3 back and check that every waiting target sends all its frames
+    for (int p = 12; p < 16; p++)
+      link.up[p] = 1'b1;
+    phys_up(16'hF000);
+    wait_drained(10000, "column clears");
+    foreach (waiting[i]) begin
+      t = waiting[i];
+      if (model.target_dispatched[t] - sent_before[t] != expected[t])
+        error($sformatf("target %0d sent %0d of its %0d frames after clears in its column", t,
+                        model.target_dispatched[t] - sent_before[t], expected[t]));
+    end
+    wait_ready(16'hF000, 3000);
+  endtask
+
   // Decision rate of a port, seen as its OPEN commands
   task automatic pick_rounds(input bit [3:0] ports, input bit [3:0] mask, input int first_row, input int rows,
                              input int rounds, output real interval, output real combined);
@@ -2506,6 +2589,10 @@ module conn_sched_tb;
                         q, interval));
     end
     wait_drained(20000, "later-row picks");
+    wait_idle(2000);
+
+    // Queues of three rows across clears of the same columns
+    column_clears();
     wait_idle(2000);
     check_rest("after arbitration");
   endtask

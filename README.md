@@ -86,6 +86,12 @@ Closed:
   to 3.8 cycles with their rounds up to three link cycles apart (run `arbiter`)
 - the release order of the sixteen phys is specified and checked (run `close`), which catches
   mutant 5 of the earlier draw; the event FIFO overrun is specified and run (`link_reset`)
+- queues that stay valid while targets of the same column in other rows empty theirs (run `arbiter`).
+  Frames for 96 targets in rows 33 to 35 of the queue-valid vector wait on port 3 with its phys down,
+  one target of each column empties its queue on port 0, and the waiting targets are appended to again.
+  This step catches mutant 28 (`queue_mgr.sv` line 552, bit 34 of `clear_row` stuck at 1 in the clear
+  of target 1111), which loses the first frame of target 1111 and sends a later one out of order. It was
+  shown on a copy of the RTL with that change, and the sign-off mutant check has not been repeated since
 - the unit table of the specification from the synthesized netlist, against the plan
 - hand-off views of every signed-off corner (`make views`, `doc/integration.rst`)
 - the release build P9 from a fresh clone on the pinned thread count, and its views
@@ -94,8 +100,6 @@ Open:
 - the clock pin slew at TT (79.3 ps at 6 pins against 60 ps), listed in `signoff/pending`. The fix
   is a leaf buffer for registers far from their clock driver, made in the clock tree stage before
   routing, or an ECO that keeps the fill and routes only the changed nets. Neither has been run
-- mutant 28 (`queue_mgr.sv` line 552, bit 34 of `clear_row` stuck at 1), drawn after the port arbiter
-  change, survives and has no test yet
 
 Weaknesses outside the sign-off checks, listed so that the block's users know them:
 - mutant survivors 7 and 18. Mutant 7 (`retry.sv` line 309, bit 5 of the sweep wait counter stuck
@@ -105,7 +109,8 @@ Weaknesses outside the sign-off checks, listed so that the block's users know th
   same word half a cycle early. Every write-port input comes from flops on the same edge, and the
   only read that could see the difference is merged with that write, so no legal input can tell it
   apart. The `exhaust` run checks a stored row read back 14,700 cycles after its write. The check
-  passes at 27 of 30 and 20 of 20, with 7, 18 and 28 surviving
+  passed at 27 of 30 and 20 of 20 in P9, with 7, 18 and 28 surviving. Mutant 28 has been caught by
+  the `arbiter` run since
 - an event that meets a full event FIFO is dropped without a record. The FIFO cannot fill at the
   stated clocks; the `link_reset` run fills one with `link_clk` raised to 1.0 ns, outside them. A
   dropped CLOSED leaves the phy holding its target, with no timer, until the link layer sends
