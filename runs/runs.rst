@@ -34,12 +34,18 @@ P9      ``dfc0589``                 clock tree   -1.19       -1.19       +4.60  
 P9      ``dfc0589``                 global rte   +0.20       0           +5.70     0          n/a    not read    not read
 P9      ``dfc0589``                 routed       -0.03       -0.03       +3.90     0          0      75,270      not read
 P9      ``62a1a53``                 ECO          +6.4        0           +5.2      0          0      75,270      9,873
+P10     ``f2bf34a``                 clock tree   -1.19       -1.19       +9.28     not run    n/a    not read    not read
+P10     ``f2bf34a``                 global rte   -6.11       -6.11       +13.73    0          n/a    not read    not read
+P10     ``f2bf34a``                 routed       -4.23       -30.02      -0.99     0          0      75,266      not read
+P10     ``f2bf34a``                 ECO          +3.0        0           +3.0      0          0      75,266      9,881
 ======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
 
 The cell count of P4 at global route includes the tap cells. The clock tree row of P8 is read
 after the stage's repair and before its detailed placement, with placement parasitics; global
 routing repairs from there. P8's routed and ECO rows come from the sign-off run (setup at SS,
 hold at FF) and the flow's final report, which agree.
+P10's routed row is the ECO stage's reading of the extracted wires before its swaps, and its
+ECO row comes from the sign-off run.
 
 Records
 =======
@@ -56,3 +62,4 @@ Records
 * P8: the frozen RTL (``bd009fb``) with the frozen outline, routed, and its sign-off runs
 * C1: ``core_clk`` pin moved over the root of its tree, to global routing
 * P9: release build from a fresh clone, its ECO passes and its sign-off
+* P10: signed-off release build from a clean checkout, with the far-register clock leaves
