@@ -5,61 +5,61 @@ frame descriptors for up to 2,048 targets, picks targets round robin for four wi
 on the phys of each port, streams each target's frames to the dispatch bus and closes the connection again.
 It is built flat in ASAP7 with a restricted cell list, at 825 MHz, with 20 SRAM macros.
 
-![routed block, run P9: metal layers M2 to M7, macro columns with their M4 pins and power straps](runs/layout_p9.png)
+![routed block, run P10: metal layers M2 to M7, macro columns with their M4 pins and power straps](runs/layout_p10.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column; the runs are recorded in `runs/`. The routed
-figures are from P9, the release build: the flow of commit `dfc0589` from a fresh clone with an
-empty build folder on the pinned 12 threads, its ECO stage and sign-off at commit `62a1a53`
-(`runs/p9_release.rst`; excerpts in `runs/p9_excerpts/`). Setup is at SS with 5% OCV and 30 ps
-uncertainty, hold at FF. Total negative slack is 0 in every mode and corner.
+figures are from P10, the release build: commit `f2bf34a` from a fresh clone with an empty build
+folder on the pinned 12 threads, through `make signoff` (`runs/p10_release.rst`; excerpts in
+`runs/p10_excerpts/`). Setup is at SS with 5% OCV and 30 ps uncertainty, hold at FF. Total
+negative slack is 0 in every mode and corner.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 825 MHz (1,212 ps) at SS | setup func +6.4 ps SS, +267.6 TT, +365.3 FF; shift +347.3 SS, +599.8 TT, +718.8 FF | P9 sign-off |
-| hold | met at every corner | func and shift +3.9 ps SS, +4.9 TT, +5.2 FF | P9 sign-off |
-| clock slew, port skew | 60 ps at TT, 5% or 30 ps | **79.3 ps, missed at 6 of 9,774 clock pins (open)**; port skew 54.4 ps (core_clk, SS) | P9 sign-off |
-| gate-level simulation | every run on both netlists | 20 of 20 items (10 runs, three random starts and all ones) | P9 sign-off |
-| size | about 50,000 instances after scan, as corrected in the specification's unit table: 66,757 | 66,757 synthesized, 75,270 after the tree and repair (60,264 without buffers and ties) | P9 |
-| memories | 20 SRAM macros | 20 | P9 |
-| outline | frozen at RTL freeze: die 254.988 x 212.490 um | die 254.988 x 212.490 um (54,182 um2), core 249.804 x 208.170 um; the three outline goals pass | P9 sign-off |
-| routing | clean | 0 router violations, 0 antenna violations, DRC 0 on 115 windows (108,469 markers in 17 rules that stock blocks break, not judged), LVS clean | P9 sign-off |
-| banned cells | 0 on the routed netlist | 0 | P9, `check_cells.py` in `make signoff` |
-| SLVT share | at most 28% | 0.3% (250 of 75,270) | P9, `check_cells.py` in `make signoff` |
-| IR drop | 2% per rail | 0.88% VDD (6.18 mV), 0.85% VSS (5.94 mV) | P9 sign-off |
-| power | reported | 108.6 mW at TT, 91.6 mW of it in macros, on the workload at the signed-off clocks | P9 sign-off |
-| scan | 32 chains of at most 600 flops | 22 of 322, 6 of 323 (core), 331 and 332 (link), 44 and 45 (register port) | P9 |
-| enqueue, dispatch, pick, accept to dispatch | 2, 1, 4 cycles, 6 cycles | 1.996, 1.000, 3.867, 4 | P9 sign-off, bench |
-| coverage | 90% of lines and branches | 99.2% and 98.9% | P9 sign-off |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 | P9 sign-off |
+| clock | 825 MHz (1,212 ps) at SS | setup func +3.0 ps SS, +250.3 TT, +354.4 FF; shift +373.2 SS, +619.4 TT, +725.8 FF | P10 sign-off |
+| hold | met at every corner | func and shift +12.8 ps SS, +9.8 TT, +3.0 FF | P10 sign-off |
+| clock slew, port skew | 60 ps at TT, 5% or 30 ps | 34.2 ps, 0 of 9,774 clock pins over; port skew 55.0 ps (core_clk, SS) | P10 sign-off |
+| gate-level simulation | every run on both netlists | 20 of 20 items (10 runs, three random starts and all ones) | P10 sign-off |
+| size | about 50,000 instances after scan, as corrected in the specification's unit table: 66,757 | 66,757 synthesized, 75,266 after the tree and repair (60,264 without buffers and ties) | P10 |
+| memories | 20 SRAM macros | 20 | P10 |
+| outline | frozen at RTL freeze: die 254.988 x 212.490 um | die 254.988 x 212.490 um (54,182 um2), core 249.804 x 208.170 um; the three outline goals pass | P10 sign-off |
+| routing | clean | 0 router violations, 0 antenna violations, DRC 0 on 115 windows (108,688 markers in 17 rules that stock blocks break, not judged), LVS clean | P10 sign-off |
+| banned cells | 0 on the routed netlist | 0 | P10, `check_cells.py` in `make signoff` |
+| SLVT share | at most 28% | 0.3% (259 of 75,266) | P10, `check_cells.py` in `make signoff` |
+| IR drop | 2% per rail | 0.94% VDD (6.60 mV), 0.85% VSS (5.94 mV) | P10 sign-off |
+| power | reported | 108.7 mW at TT, 91.6 mW of it in macros, on the workload at the signed-off clocks | P10 sign-off |
+| scan | 32 chains of at most 600 flops | 22 of 322, 6 of 323 (core), 331 and 332 (link), 44 and 45 (register port) | P10 |
+| enqueue, dispatch, pick, accept to dispatch | 2, 1, 4 cycles, 6 cycles | 1.996, 1.000, 3.867, 4 | P10 sign-off, bench |
+| coverage | 90% of lines and branches | 99.2% and 98.9% | P10 sign-off; the same at `2c3bbcc` |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20; 28 of 30 and 20 of 20 with the bench of `c8aacb7` | P10 sign-off; `signoff run --only bench,mutants,coverage` at `2c3bbcc` |
 
 ## Status
 
-Release 1.0 is built from commit `62a1a53`, and it is **not signed off**. `make signoff` on the
-release build ended in `SIGNOFF OPEN conn_sched (not signed off): 27 passed; open: clocks; not
-applicable: frozen, antenna, rebuilt, levels, faults, record`. The open item is the clock pin slew at
-TT: six register clock pins reach 79.3 ps against the limit of 60 ps (two link-domain scan-out flops
-96 and 66 um from their branch buffer, and four `rate` flops behind the gated `field_clk` of phys 11
-and 4). They stand in `signoff/pending` with their figures and cause. Every other check passed,
-among them setup and hold in both modes at SS, TT and FF, DRC, LVS, IR drop, the lock and the three
-outline goals. `signoff run signoff/conn_sched.toml --release` on the same build ended in
-`SIGNOFF FAIL conn_sched (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults`. Under the release bars an open item fails, and its record check
-passed against the renewed `runs/signoff.csv`. The views were built from this database.
+Release 1.1 is built from commit `f2bf34a` as run P10, and it is **signed off**. `make signoff`
+from a fresh clone with an empty build folder ended in `SIGNOFF PASS conn_sched: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, with `--record` renewing
+`runs/signoff.csv`. The lock and the three outline goals are among the passed checks.
+`signoff run signoff/conn_sched.toml --release` on the same build, under the release bars, ended
+in `SIGNOFF PASS conn_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+The views were built from this database.
 
-P9 started from a fresh clone at `dfc0589` with an empty build folder, on the pinned 12 threads, after
-every RTL, constraint, flow and view change had landed. Its routed block ended at -0.03 ps of setup,
-and the ECO stage had no setup step. `50aabe4` added one, which made two threshold-voltage swaps and
-gave +6.44 ps. A clock leaf step for the far registers (`1c6aac7`) stopped detailed routing with
-DRT-1231 and was taken out again (`d45f1ed`). Each time the same build was pulled to the new commit
-and `make signoff` ran again from the ECO stage, the only stage whose input had changed. The build was
-not repeated from a fresh clone at `62a1a53`, which differs from `dfc0589` in the ECO script, the
-pending list and documents. After `62a1a53` only documents, run records and the wording of the
-pending rows change.
+P10 differs from the earlier release build P9 (`62a1a53`, `SIGNOFF OPEN` on the clock pin slew at
+TT) in one flow step. After the clock tree is built, `flow/post_cts.tcl` groups the registers of
+every leaf and branch net so that none lies more than 20 um from its group's centre, and gives
+each far group a leaf buffer of its own. In P9 the tree builder had left six clock pins 40 to
+100 um from their driver, at up to 79.3 ps against 60 ps. In P10 the worst is 34.2 ps, and no
+pending row remains.
+
+The bench of `c8aacb7` came after P10. It adds a step to the `arbiter` run that keeps queues
+valid while other targets of the same column empty theirs, which catches mutant 28.
+`signoff run --only bench,mutants,coverage` at `2c3bbcc` passed with 28 of 30 and 20 of 20 mutants
+caught. No other figure of P10 depends on the bench. The commits after `f2bf34a` change only
+that bench step, run records and documents.
 
 The flow pins 12 threads and stops on any other count, because detailed routing and repair take other
-paths at another count. A placement of the same RTL in another folder gave the same figures as P9 at
-the clock tree (-1.19 ps setup, +4.60 ps hold) and at global routing (+0.20 ps, +5.70 ps).
+paths at another count. The clock tree and global routing stages of P10 ran first on a copy of P9's
+placement, and their databases had the same checksums as those of the clean build.
 
 RTL freeze was declared at `bd009fb`. One RTL change came after it, in `1b95068`: the port arbiter
 skips the target that the port one phase ahead picks in the same cycle. The failing `arbiter` run (a
@@ -74,7 +74,7 @@ gives the die of 254.988 x 212.490 um, 54,182 um2, 1.2000 to 1. `flow/config.mk`
 the hook prints the derived and the fixed outline side by side.
 
 Closed:
-- specification, interface, design review (28 cases, each with its fix and covering run) and
+- specification, interface, design review (29 cases, each with its fix and covering run) and
   integration notes in `doc/`; two Murphi models (`make model`)
 - full RTL and the self-checking testbench; the bench drives every input on the falling edge of its
   clock, and the design's assertions are enabled once every domain has been held in reset
@@ -90,16 +90,14 @@ Closed:
   Frames for 96 targets in rows 33 to 35 of the queue-valid vector wait on port 3 with its phys down,
   one target of each column empties its queue on port 0, and the waiting targets are appended to again.
   This step catches mutant 28 (`queue_mgr.sv` line 552, bit 34 of `clear_row` stuck at 1 in the clear
-  of target 1111), which loses the first frame of target 1111 and sends a later one out of order. It was
-  shown on a copy of the RTL with that change, and the sign-off mutant check has not been repeated since
+  of target 1111), which loses the first frame of target 1111 and sends a later one out of order
 - the unit table of the specification from the synthesized netlist, against the plan
 - hand-off views of every signed-off corner (`make views`, `doc/integration.rst`)
-- the release build P9 from a fresh clone on the pinned thread count, and its views
+- the clock pin slew at TT, by a leaf buffer for registers far from their clock driver (P10)
+- the release build P10 from a fresh clone on the pinned thread count, signed off, and its views
 
 Open:
-- the clock pin slew at TT (79.3 ps at 6 pins against 60 ps), listed in `signoff/pending`. The fix
-  is a leaf buffer for registers far from their clock driver, made in the clock tree stage before
-  routing, or an ECO that keeps the fill and routes only the changed nets. Neither has been run
+- no sign-off item; `signoff/pending` is removed
 
 Weaknesses outside the sign-off checks, listed so that the block's users know them:
 - mutant survivors 7 and 18. Mutant 7 (`retry.sv` line 309, bit 5 of the sweep wait counter stuck
@@ -109,8 +107,7 @@ Weaknesses outside the sign-off checks, listed so that the block's users know th
   same word half a cycle early. Every write-port input comes from flops on the same edge, and the
   only read that could see the difference is merged with that write, so no legal input can tell it
   apart. The `exhaust` run checks a stored row read back 14,700 cycles after its write. The check
-  passed at 27 of 30 and 20 of 20 in P9, with 7, 18 and 28 surviving. Mutant 28 has been caught by
-  the `arbiter` run since
+  passes at 28 of 30 and 20 of 20 with the bench of `c8aacb7`, with 7 and 18 surviving
 - an event that meets a full event FIFO is dropped without a record. The FIFO cannot fill at the
   stated clocks; the `link_reset` run fills one with `link_clk` raised to 1.0 ns, outside them. A
   dropped CLOSED leaves the phy holding its target, with no timer, until the link layer sends
@@ -141,7 +138,7 @@ Icarus Verilog, KLayout and rumur, as installed on this machine.
 | `constraints/` | SDC for the `func` and `shift` modes, in ps and fF |
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, scan, macro, pin, power, clock and routing hooks |
 | `scripts/` | cell-list builder, banned-cell check, floorplan check, scan shift and four-state reset simulations, view read-back, tables of the integration notes |
-| `signoff/` | sign-off configuration, the specification's limits and the list of open items (`pending`) |
+| `signoff/` | sign-off configuration, the specification's limits and the list of open items (`pending`, present only while an item is open) |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | runs table, run records, layout picture and report excerpts |
 | `tests/cases/` | bad inputs that show each own check failing |
@@ -160,10 +157,10 @@ Debian package `rumur`.
 | `make ci` | the test command: lint, documents, reset simulation, bad-input cases, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and placement, banned-cell and floorplan checks, `signoff run --early` on the placed database |
 | `make function` | the testbench runs through `signoff` |
 | `make -f flow/flow.mk place` | restricted cell list, synthesis, floorplan, scan, placement into `build/flow/` |
-| `make signoff` | the whole flow to the ECO stage on the pinned 12 threads, GDS and views, scan shift, cell-list check of the routed netlist, four-state reset simulation and `signoff run` in both modes at SS, TT and FF, outside CI (P9: 1 h 56 min to the ECO stage at a peak of 34.8 GB, then about 1 h) |
+| `make signoff` | the whole flow to the ECO stage on the pinned 12 threads, GDS and views, scan shift, cell-list check of the routed netlist, four-state reset simulation and `signoff run` in both modes at SS, TT and FF, outside CI (P10: 1 h 40 min to the ECO stage at a peak of 34.9 GB, 2 h 40 min in all) |
 | `make views` | hand-off views (GDS, LEF, both netlists, SS, TT and FF timing models, SPEF, SDC of each mode) from the final database into `build/views/`, each read back in OpenROAD or KLayout |
 | `make cases` | the own checks on their bad inputs in `tests/cases/`, each expected to fail |
-| `make picture PICTURE=runs/layout_p9.png` | layout picture of the routed block |
+| `make picture PICTURE=runs/layout_p10.png` | layout picture of the routed block |
 | `scripts/excerpts.py` | worst paths, congestion and IR excerpts of a sign-off run for `runs/` |
 | `make model` | the two Murphi models, outside CI |
 | `scripts/scan_shift.sh DB` | scan shift through every chain of a database |
