@@ -174,23 +174,47 @@ has a free entry.
 
 A link layer that delivers events faster than the stated clocks allow, for example on
 a ``link_clk`` at least as fast as ``core_clk``, is outside the link protocol and can
-overrun the phy's FIFO. An event that meets a full FIFO is dropped silently, and no
-count, register or status bit records it. The events ahead of it are delivered in
-order, and later events are taken again once the FIFO has room. With ``link_clk`` at
-least as fast as ``core_clk``, the fifth of five events on consecutive edges into an
-empty FIFO is always dropped, and later ones may be. The phy acts as if the dropped
-event had never been sent, and the other phys are not affected.
+overrun the phy's FIFO. An event that meets a full FIFO is dropped. The events ahead of
+it are delivered in order, and later events are taken again once the FIFO has room.
+With ``link_clk`` at least as fast as ``core_clk``, the fifth of five events on
+consecutive edges into an empty FIFO is always dropped, and later ones may be. The phy
+acts as if the dropped event had never been sent, and the other phys are not affected.
+No count or status bit records the drop itself, since it happens in the link domain
+and a record readable on the register port would need a set crossing into the core
+domain and a clear crossing back for every phy.
 
-A dropped CLOSED of an open connection leaves the phy connected and holding its
-target. Frames of the target that are appended meanwhile still leave on the dispatch
-bus as sent, although the link layer has ended the connection. The phy sends CLOSE
-once a close condition is met and then waits for CLOSED or BREAK. If the link layer
-does not answer that CLOSE, because for it the connection has already ended, no timer
-ends the wait. PHY_STATUS then shows the phy holding the target in the state "CLOSE
-sent, waiting for CLOSED or BREAK". Only a CLOSED, BREAK or PHY_STATUS down event, or
-a link or core reset, releases the target, and until then its frames stay queued.
-In the same way a dropped OPEN_ACCEPT or OPEN_REJECT leaves the phy waiting for the
-answer to its OPEN, and a dropped PHY_STATUS leaves the ready flag unchanged.
+No phy waits without bound for the answer to a command it has sent. Each of the three
+waits for an answer ends after the response time set in RSP_TIME if no answer comes:
+
+==============================  ==========================================================
+wait (state code)               end at the response time
+==============================  ==========================================================
+OPEN sent (7)                   The attempt ends as on BREAK: the frames are requeued,
+                                the target is eligible again at once, and the phy sends
+                                CANCEL before its next OPEN.
+CLOSE sent (10)                 The connection ends as on BREAK: the frames left are
+                                requeued and the target is eligible again at once.
+CANCEL sent (2)                 The phy sends CANCEL again.
+==============================  ==========================================================
+
+Each such end sets the phy's bit in RSP_TIMEOUT. A dropped OPEN_ACCEPT, OPEN_REJECT, or
+CLOSED that answers CLOSE or CANCEL therefore ends in this way. A dropped CLOSED of an
+open connection leaves the phy connected and holding its target until a close
+condition (a to d in Connections) is met. Frames of the target that are appended
+meanwhile still leave on the dispatch bus as sent, although the link layer has ended
+the connection. The CLOSE that the phy then sends gets no answer, and the response
+time ends the wait. A dropped PHY_STATUS leaves the ready flag unchanged, and a dropped
+ACTIVITY shortens the inactivity time of its connection; no timer covers these two.
+The phy's waits for the command bus (states 1, 6 and 9) are not answers and have no
+response time: ``link_cmd_valid`` stays high until the link layer takes the command.
+
+The response time is n units of U ``core_clk`` cycles, with n and U from RSP_TIME. The
+units are counted by one free-running prescaler for all phys, from the end of the core
+reset, so a wait ends at the n-th unit boundary after it began: between (n - 1) x U and
+n x U cycles after the phy's command left the command fan-in, give or take two cycles.
+At the reset value (n = 10, U = 131,072) that is 1.43 to 1.59 ms at 825 MHz, above
+the link layer's own OPEN and CLOSE timeouts of 1 ms each in SAS, so that a link layer
+within the protocol always answers first. The short unit of 128 cycles serves tests.
 
 Registers
 =========
@@ -237,6 +261,17 @@ ignored and acknowledged. Unlisted bits read 0.
      - [3:0] retry backoff and [7:4] pathway backoff in sweep passes (1 to 15, 0
        acts as 1). [23:8] AWT step. Reset 0x0000_4021 (step 0x40, pathway 2,
        retry 1).
+   * - 0x0006
+     - RSP_TIME
+     - RW
+     - [3:0] response time n in units (1 to 15, 0 acts as 1). [4] unit U: 0 for
+       131,072 ``core_clk`` cycles (158.9 us at 825 MHz), 1 for 128 cycles. Reset
+       0x0000_000A (ten units of 131,072 cycles, 1.43 to 1.59 ms).
+   * - 0x0007
+     - RSP_TIMEOUT
+     - RW1C
+     - [15:0] phy p at bit p: set when a wait of phy p for an answer ended at the
+       response time. Writing 1 to a bit clears it, writing 0 keeps it. Reset 0.
    * - 0x0010 + p
      - PHY_STATUS[p]
      - RO
@@ -260,7 +295,7 @@ ignored and acknowledged. Unlisted bits read 0.
      - RW
      - SAS address [63:32] of target t, kept through a core reset
 
-The registers 0x0003 to 0x0005 are flops in the core domain and return to their reset
+The registers 0x0003 to 0x0007 are flops in the core domain and return to their reset
 values on a core reset. TSTATE and SAS contents have no reset value, so you must write
 them before the first OPEN to a target.
 
@@ -269,7 +304,9 @@ SAS_LO or SAS_HI keeps the other half. The next OPEN to the target uses the writ
 values. Writing failed = 1 makes the next grant of the target return its frames with
 5'h1F, and writing failed = 0 restores the target. A new INACT_TIME or MAX_CONNECT
 applies from the cycle after the write to every connection, compared with the time
-that has already passed. A new BACKOFF applies to backoffs entered after the write.
+that has already passed. A new BACKOFF applies to backoffs entered after the write. A
+new response time n in RSP_TIME applies to waits that begin after the write, and a new
+unit U from the next unit boundary to every wait.
 
 The register port is a four-phase handshake on ``reg_clk``:
 
@@ -346,14 +383,17 @@ e. CLOSED or BREAK arrives. The connection ends at once and no CLOSE is sent.
 f. PHY_STATUS down arrives. It acts as BREAK and clears the phy's ready flag.
 
 For a to d the phy stops dispatching, sends CLOSE after its last frame with status 0
-has left the dispatch bus, and waits for CLOSED or BREAK. Frames that were already
+has left the dispatch bus, and waits for CLOSED or BREAK, or for the end of the response time, which ends the
+connection as BREAK does (Link events). Frames that were already
 read for the dispatch bus when the connection ended still leave with status 0. Event
 times count from the cycle in which the event leaves its crossing FIFO.
 
 When the connection has ended, the phy releases the target. Frames left are requeued
 and the target is eligible again at once. An emptied queue only frees the phy. The
 phy is then idle and takes the next grant if it is ready. A phy with an OPEN and no
-answer waits until OPEN_ACCEPT, OPEN_REJECT, BREAK, PHY_STATUS down or a reset.
+answer waits until OPEN_ACCEPT, OPEN_REJECT, BREAK, PHY_STATUS down, a reset, or the
+end of the response time, which ends the attempt as BREAK does and sets the phy's bit
+in RSP_TIMEOUT.
 
 Events
 ------
@@ -380,6 +420,13 @@ the CLOSED of a CANCEL are ignored. An OPEN attempt that ends without an answer
 (CLOSED, BREAK or PHY_STATUS down) requeues the target's frames, and the phy sends
 CANCEL before its next OPEN. A return of frames for a failed target runs to its end
 whatever events arrive.
+
+An answer that comes after its wait has ended at the response time meets the phy in
+another state, and is taken as this table says for that state. OPEN_ACCEPT and
+OPEN_REJECT are then ignored. CLOSED carries no tag, so a late CLOSED that meets a
+later wait for CLOSED (a CANCEL or an OPEN sent since) is taken as that wait's
+answer; the CANCEL that every unanswered OPEN owes then ends any connection that the
+link layer still holds.
 
 Throughput and latency
 ======================
@@ -449,7 +496,12 @@ Requests that meet
    * - event in a state that does not expect it
      - Ignored.
    * - event that meets a full event FIFO, outside the link protocol
-     - Dropped without a record, as in Link events.
+     - Dropped, with no record of the drop. A dropped answer ends at the response
+       time, as in Link events.
+   * - answer and the end of the response time in the same cycle
+     - The answer is taken and RSP_TIMEOUT is not set.
+   * - RSP_TIMEOUT write of 1 and a response time end of the same phy in one cycle
+     - The bit stays set.
    * - descriptor offered with no free index
      - ``desc_in_ready`` stays low until a dispatch frees one.
 
@@ -471,7 +523,7 @@ from the cycle in which its domain's synchronized reset is asserted.
    * - ``core_rst_n``
      - 200 ns
      - All core logic resets. Every queued descriptor is lost and the pool is free
-       again. The registers 0x0003 to 0x0005 take their reset values, TSTATE_A and
+       again. The registers 0x0003 to 0x0007 take their reset values, TSTATE_A and
        SAS contents are kept. ``desc_in_ready``, ``disp_valid`` and
        ``link_cmd_valid`` are low. Events are dropped. After the reset the
        initialization runs for about 4,100 cycles, with ``desc_in_ready`` low and
@@ -503,3 +555,26 @@ register access that meets a core reset is carried out after the initialization 
 then acknowledged, so a write may take effect both before and after the reset.
 Events that the link side samples before its domain has left reset, up to three
 ``link_clk`` edges after ``link_rst_n`` rises, are dropped.
+
+Revisions
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - release
+     - change
+   * - 1.1
+     - First signed-off release. An answer lost to an event FIFO overrun left its phy
+       waiting until a CLOSED, BREAK or PHY_STATUS down event or a reset.
+   * - 1.2
+     - Every wait for an answer to OPEN, CLOSE or CANCEL ends at a response time, so
+       that a link layer that loses or withholds an answer no longer stops a phy and
+       its target's frames until a reset. New registers RSP_TIME (0x0006, the
+       response time) and RSP_TIMEOUT (0x0007, a sticky flag per phy, cleared by
+       writing 1). They stand at addresses that release 1.1 left unlisted, so that
+       software of 1.1, which writes 0 to unlisted bits of the existing registers,
+       keeps the reset value of the response time. Ports, clocks, modes, throughput
+       and latency are unchanged. The block is changed by a functional ECO on the
+       routed database of release 1.1.
