@@ -154,7 +154,7 @@ index 70b0401..9e6d404 100644
      .reg_state_write  (reg_state_write),
      .reg_state_target (reg_state_target),
 diff --git a/rtl/csr.sv b/rtl/csr.sv
-index 234f719..2d89744 100644
+index 234f719..792426e 100644
 --- a/rtl/csr.sv
 +++ b/rtl/csr.sv
 @@ -24,6 +24,10 @@ module csr (
@@ -168,7 +168,15 @@ index 234f719..2d89744 100644
  
    output logic              reg_state_req,
    output logic              reg_state_write,
-@@ -155,6 +159,8 @@ module csr (
+@@ -134,6 +138,7 @@ module csr (
+   logic [31:0] local_rdata;
+   logic        rdata_enable;
+   logic        rdata_core_clk;
++  logic        rsp_unit;
+ 
+   assign local_space = hold_addr[15:12] == 4'h0;
+   assign state_space = hold_addr[15:12] == 4'h1;
+@@ -155,6 +160,8 @@ module csr (
            4'h3: local_rdata = {16'd0, inact_time};
            4'h4: local_rdata = {12'd0, max_connect};
            4'h5: local_rdata = {8'd0, awt_step, pathway_backoff, retry_backoff};
@@ -177,12 +185,8 @@ index 234f719..2d89744 100644
            default: local_rdata = 32'd0;
          endcase
        end
-@@ -227,8 +233,12 @@ module csr (
-   end
- 
+@@ -229,6 +236,8 @@ module csr (
    // Configuration registers
-+  logic rsp_unit;
-+
    always_ff @(posedge core_clk) begin
      if (core_reset) begin
 +      rsp_time <= 4'd10;
@@ -190,7 +194,7 @@ index 234f719..2d89744 100644
        inact_time <= 16'd256;
        max_connect <= 20'd65536;
        retry_backoff <= 4'd1;
-@@ -246,6 +256,25 @@ module csr (
+@@ -246,6 +255,25 @@ module csr (
          pathway_backoff <= hold_wdata[7:4];
          awt_step <= hold_wdata[23:8];
        end

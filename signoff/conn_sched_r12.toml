@@ -5,9 +5,16 @@ design = "build/r12/src/design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/conn_sched/r12/1_2_yosys.v"
+synth = "build/r12/synth/conn_sched.v"
 odb = "build/flow/results/asap7/conn_sched/r12/6_final.odb"
 gds = "build/flow/results/asap7/conn_sched/r12/6_final.gds"
+
+# Release 1.2 is a functional ECO on the routed database of release 1.1
+[frozen]
+start = "build/r11/src/build/flow/results/asap7/conn_sched/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["g_phy*.u_conn/_*_", "u_csr/_*_", "*place*", "u_csr/wire*", "FILLER*", "DECAP*"]
+reason = "the patch sweeps the gates of the connection managers and the register file whose loads moved to the copied cones, with the repair buffers on those nets, and frees the fill and decap sites around each new cell"
 
 # restricted cell list
 [platform]

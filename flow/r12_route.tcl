@@ -1,0 +1,183 @@
+# Functional ECO: place, repair and route the patch
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set source $::env(ECO_SOURCE)
+set target $::env(RESULTS_DIR)
+file mkdir $target
+
+read_db $::env(PATCHED_DB)
+read_sdc $source/6_final.sdc
+source [file join [file dirname [info script]] parasitics.tcl]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Read the patch's list of new cells and touched nets
+package require json
+set file [open $::env(PATCH_REPORT)]
+set patch [json::json2dict [read $file]]
+close $file
+set new_cells {}
+foreach entry [dict get $patch added_cells] {
+  dict set new_cells [lindex $entry 0] 1
+}
+set touched [dict create]
+foreach name [dict get $patch touched_nets] {
+  dict set touched $name 1
+}
+puts "r12_route: [dict size $new_cells] new cells, [dict size $touched] nets with changed pins"
+
+# Free the fill around each new cell
+# The routed block is filled wall to wall, so the new cells need sites. Fill and decap
+# cells within 4 um of a new cell's first place go, and the rows are filled again after
+# the route.
+set radius [expr {4 * $units}]
+set bin [expr {10 * $units}]
+set freed 0
+set windows [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set window [list [expr {$x - $radius}] [expr {$y - $radius}] [expr {$x + $radius}] [expr {$y + $radius}]]
+  for {set bx [expr {($x - $radius) / $bin}]} {$bx <= ($x + $radius) / $bin} {incr bx} {
+    for {set by [expr {($y - $radius) / $bin}]} {$by <= ($y + $radius) / $bin} {incr by} {
+      dict lappend windows "$bx,$by" $window
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^(FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]"
+  if {![dict exists $windows $key]} {
+    continue
+  }
+  foreach window [dict get $windows $key] {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr freed
+      break
+    }
+  }
+}
+puts "r12_route: removed $freed fill and decap cells around the new cells"
+global_connect
+
+# Place the new cells with every start cell locked
+proc lock_start {block new_cells status} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $new_cells [$inst getName]] || [$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    if {$status eq "LOCKED" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    } elseif {$status eq "PLACED" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Keep start cells and their nets out of the repairs
+proc guard_start {block new_cells} {
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr cells
+    }
+  }
+  puts "r12_route: $cells start cells kept out of the repairs"
+}
+
+lock_start $block $new_cells LOCKED
+detailed_placement
+check_placement -verbose
+lock_start $block $new_cells PLACED
+
+# Repair the patch's own cells against placement estimates
+estimate_parasitics -placement
+puts "r12_route: timing before the repairs"
+report_worst_slack -max
+report_worst_slack -min
+guard_start $block $new_cells
+set before [llength [$block getInsts]]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_pin_swap
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+set after [llength [$block getInsts]]
+puts "r12_route: the repairs added [expr {$after - $before}] cells"
+
+# Mark every cell that the repairs added as new and legalize it
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] && ![dict exists $new_cells [$inst getName]]} {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      dict set new_cells [$inst getName] 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+lock_start $block $new_cells LOCKED
+detailed_placement
+check_placement -verbose
+lock_start $block $new_cells PLACED
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Reroute the nets whose pins changed
+global_route -start_incremental
+set cleared 0
+dict for {name _} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "r12_route: removed the wires of $cleared nets"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/r12_congestion.rpt
+write_db $target/r12_grt.odb
+estimate_parasitics -global_routing
+puts "r12_route: timing after the incremental global route"
+report_worst_slack -max
+report_worst_slack -min
+if {[info exists ::env(R12_STOP)] && $::env(R12_STOP) eq "grt"} {
+  exit
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/r12_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -or_seed 42 -verbose 1
+
+# Fill the rows again
+set fill_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_(L|R|SL)$} [$master getName]]} {
+      lappend fill_masters [$master getName]
+    }
+  }
+}
+filler_placement $fill_masters
+check_placement
+global_connect
+
+# Write the list of rerouted nets for the record
+set file [open $::env(REPORTS_DIR)/r12_rerouted.txt w]
+dict for {name _} $touched {
+  puts $file $name
+}
+close $file
+write_db $target/5_route.odb
+write_sdc -no_timestamp $target/5_route.sdc
