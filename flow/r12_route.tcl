@@ -31,42 +31,46 @@ puts "r12_route: [dict size $new_cells] new cells, [dict size $touched] nets wit
 # The routed block is filled wall to wall, so the new cells need sites. Fill and decap
 # cells within 4 um of a new cell's first place go, and the rows are filled again after
 # the route.
-set radius [expr {4 * $units}]
-set bin [expr {10 * $units}]
-set freed 0
-set windows [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set window [list [expr {$x - $radius}] [expr {$y - $radius}] [expr {$x + $radius}] [expr {$y + $radius}]]
-  for {set bx [expr {($x - $radius) / $bin}]} {$bx <= ($x + $radius) / $bin} {incr bx} {
-    for {set by [expr {($y - $radius) / $bin}]} {$by <= ($y + $radius) / $bin} {incr by} {
-      dict lappend windows "$bx,$by" $window
+proc free_fill {block cells radius} {
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set windows [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set window [list [expr {$x - $radius}] [expr {$y - $radius}] [expr {$x + $radius}] [expr {$y + $radius}]]
+    for {set bx [expr {($x - $radius) / $bin}]} {$bx <= ($x + $radius) / $bin} {incr bx} {
+      for {set by [expr {($y - $radius) / $bin}]} {$by <= ($y + $radius) / $bin} {incr by} {
+        dict lappend windows "$bx,$by" $window
+      }
     }
   }
-}
-foreach inst [$block getInsts] {
-  if {![regexp {^(FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set key "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]"
-  if {![dict exists $windows $key]} {
-    continue
-  }
-  foreach window [dict get $windows $key] {
-    lassign $window x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      odb::dbInst_destroy $inst
-      incr freed
-      break
+  set freed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]"
+    if {![dict exists $windows $key]} {
+      continue
+    }
+    foreach window [dict get $windows $key] {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr freed
+        break
+      }
     }
   }
+  global_connect
+  return $freed
 }
+
+set freed [free_fill $block $new_cells [expr {4 * $units}]]
 puts "r12_route: removed $freed fill and decap cells around the new cells"
-global_connect
 
 # Place the new cells with every start cell locked
 proc lock_start {block new_cells status} {
@@ -82,16 +86,49 @@ proc lock_start {block new_cells status} {
   }
 }
 
-# Keep start cells and their nets out of the repairs
+# Keep the nets that the patch leaves alone out of the repairs
+# Start cells themselves stay free, since the resizer cannot buffer a net whose loads are
+# marked dont_touch (RSZ-3006). Any start cell that a repair resizes is set back
+# afterwards: these repairs time the routed start nets on placement estimates, so only
+# the timing ECO on the extracted database may swap a start cell's threshold voltage.
 proc guard_start {block new_cells} {
-  set cells 0
-  foreach inst [$block getInsts] {
-    if {![dict exists $new_cells [$inst getName]]} {
-      $inst setDoNotTouch 1
-      incr cells
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set patched 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $new_cells [[$iterm getInst] getName]]} {
+        set patched 1
+        break
+      }
+    }
+    if {!$patched} {
+      $net setDoNotTouch 1
+      incr nets
     }
   }
-  puts "r12_route: $cells start cells kept out of the repairs"
+  puts "r12_route: $nets nets without a new pin kept out of the repairs"
+}
+
+proc restore_start {block new_cells masters} {
+  set swaps {}
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $new_cells $name] || ![dict exists $masters $name]} {
+      continue
+    }
+    set before [dict get $masters $name]
+    set after [[$inst getMaster] getName]
+    if {$before eq $after} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $before]
+    incr restored
+  }
+  puts "r12_route: $restored start cells set back to their own master"
 }
 
 lock_start $block $new_cells LOCKED
@@ -99,22 +136,33 @@ detailed_placement
 check_placement -verbose
 lock_start $block $new_cells PLACED
 
+write_db $target/r12_placed.odb
+
 # Repair the patch's own cells against placement estimates
 estimate_parasitics -placement
 puts "r12_route: timing before the repairs"
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -format full_clock_expanded
+if {[info exists ::env(R12_STOP)] && $::env(R12_STOP) eq "placed"} {
+  exit
+}
 guard_start $block $new_cells
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 set before [llength [$block getInsts]]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_pin_swap
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -allow_setup_violations -skip_buffer_removal
+restore_start $block $new_cells $masters
 set after [llength [$block getInsts]]
 puts "r12_route: the repairs added [expr {$after - $before}] cells"
 
 # Mark every cell that the repairs added as new and legalize it
 foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch] && ![dict exists $new_cells [$inst getName]]} {
+  if {![dict exists $masters [$inst getName]]} {
     if {[[$inst getMaster] getType] eq "CORE"} {
       dict set new_cells [$inst getName] 1
       foreach iterm [$inst getITerms] {
@@ -125,18 +173,34 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
 }
+set repair_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    dict set repair_cells [$inst getName] 1
+  }
+}
+set freed [free_fill $block $repair_cells [expr {4 * $units}]]
+puts "r12_route: removed $freed fill and decap cells around the repair cells"
 lock_start $block $new_cells LOCKED
 detailed_placement
 check_placement -verbose
 lock_start $block $new_cells PLACED
 estimate_parasitics -placement
+puts "r12_route: timing after the repairs"
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 2 -fields {fanout cap slew}
 
 # Reroute the nets whose pins changed
+# The incremental global route guides only the changed nets. Detailed routing of those
+# nets alone stopped on DRT-1231 (pin without access point) at flops next to the new
+# cells, on nets that had kept their wires, so every signal wire is removed and the
+# detailed router routes the whole block on the kept and updated guides.
+source [file join [file dirname [info script]] global_route.tcl]
 global_route -start_incremental
 set cleared 0
 dict for {name _} $touched {
@@ -146,19 +210,21 @@ dict for {name _} $touched {
     incr cleared
   }
 }
-puts "r12_route: removed the wires of $cleared nets"
+puts "r12_route: removed the wires of $cleared nets whose pins changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/r12_congestion.rpt
 write_db $target/r12_grt.odb
-estimate_parasitics -global_routing
-puts "r12_route: timing after the incremental global route"
-report_worst_slack -max
-report_worst_slack -min
 if {[info exists ::env(R12_STOP)] && $::env(R12_STOP) eq "grt"} {
   exit
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/r12_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -or_seed 42 -verbose 1
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "r12_route: removed the wires of all $cleared other routed nets for the detailed route"
+detailed_route -output_drc $::env(REPORTS_DIR)/r12_route_drc.rpt -or_seed 42 -verbose 1
 
 # Fill the rows again
 set fill_masters {}
@@ -177,6 +243,13 @@ global_connect
 set file [open $::env(REPORTS_DIR)/r12_rerouted.txt w]
 dict for {name _} $touched {
   puts $file $name
+}
+close $file
+set file [open $target/r12_new_cells.txt w]
+foreach inst [$block getInsts] {
+  if {[dict exists $new_cells [$inst getName]]} {
+    puts $file [$inst getName]
+  }
 }
 close $file
 write_db $target/5_route.odb

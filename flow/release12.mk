@@ -62,13 +62,19 @@ r12_netlist: r12_synth start_db
 			MERGED_NETLIST=$(R12_MERGED) MERGED_DB=$(R12_MERGED_DB); \
 	fi
 
+# Registers whose next state the patched RTL changes
+R12_CHANGED := $(R12_DIR)/equiv/changed.txt
+
+$(R12_CHANGED): $(R12_MERGED_DB) $(FLOW_ROOT)/scripts/r12_equiv.sh
+	$(FLOW_ROOT)/scripts/r12_equiv.sh $(R11_SYNTH) $(R12_MERGED) $@
+
 # Copy the changed cones into the release 1.1 database
 r12_patch: r12_netlist $(R12_PATCHED)
 
-$(R12_PATCHED): $(R12_MERGED_DB) $(R11_DB) $(FLOW_ROOT)/scripts/r12_patch.py
+$(R12_PATCHED): $(R12_MERGED_DB) $(R11_DB) $(R12_CHANGED) $(FLOW_ROOT)/scripts/r12_patch.py
 	@mkdir -p $(dir $@)
 	openroad -python -exit $(FLOW_ROOT)/scripts/r12_patch.py --old $(R11_RESULTS)/base/1_synth.odb \
-		--new $(R12_MERGED_DB) --start $(R11_DB) \
+		--new $(R12_MERGED_DB) --start $(R11_DB) --changed $(R12_CHANGED) \
 		--liberty '$(FLOW_ROOT)/build/platform/asap7/lib/NLDM/*_TT_*.lib*' \
 		--output $@ --report $(R12_PATCH_REPORT) > $(R12_DIR)/patch/patch.log 2>&1 || \
 		{ tail -20 $(R12_DIR)/patch/patch.log; exit 1; }

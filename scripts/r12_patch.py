@@ -16,6 +16,7 @@ parser.add_argument("--new", required=True, help="synthesized netlist of the pat
 parser.add_argument("--start", required=True, help="routed start database")
 parser.add_argument("--output", required=True, help="patched database")
 parser.add_argument("--liberty", required=True, help="Liberty files of the cells, a glob")
+parser.add_argument("--changed", required=True, help="registers whose next state changed, from r12_equiv.sh")
 parser.add_argument("--report", required=True, help="JSON list of what was added, removed and reconnected")
 args = parser.parse_args()
 
@@ -391,7 +392,26 @@ old_flops = {inst.getName() for inst in old_block.getInsts() if kind(inst.getMas
 new_flops = {inst.getName(): inst for inst in new_block.getInsts() if kind(inst.getMaster()) == "flop"}
 added_flops = sorted(set(new_flops) - old_flops)
 removed_flops = sorted(old_flops - set(new_flops))
-changed = sorted(key for key, value in new_sinks.items() if key in old_sinks and old_sinks[key] != value)
+# Keep the data input of every register whose next state the equivalence proof keeps
+proven_kept = 0
+changed_registers = {line.strip() for line in open(args.changed) if line.strip()}
+
+
+def register_name(name):
+    return name.replace("\\", "").replace("/", ".")
+
+
+changed = []
+for key, value in sorted(new_sinks.items()):
+    if key not in old_sinks or old_sinks[key] == value:
+        continue
+    inst = new_block.findInst(key[0]) if key[0] != "port" else None
+    if inst is not None and kind(inst.getMaster()) == "flop" and key[1] == "D" \
+            and register_name(key[0]) not in changed_registers:
+        proven_kept += 1
+        continue
+    changed.append(key)
+print(f"r12_patch: {proven_kept} register inputs differ in structure only, as the equivalence proof shows, and stay")
 print(f"r12_patch: {len(added_flops)} registers added, {len(removed_flops)} removed, {len(changed)} register, gate or port inputs changed")
 
 report = {"added_cells": [], "removed_cells": [], "reconnected": [], "scan": [], "clock": []}
@@ -413,20 +433,28 @@ def db_master(name):
     return master
 
 
+def anchor_net(anchor):
+    if anchor[0] == "port":
+        bterm = block.findBTerm(anchor[1])
+        return bterm.getNet() if bterm is not None else None
+    inst = block.findInst(anchor[1])
+    if inst is None:
+        return None
+    iterm = inst.findITerm(anchor[2])
+    return iterm.getNet() if iterm is not None else None
+
+
+net_value = {}
+
+
 def anchored_net(value):
     """A net of the start database that carries the old signature, or None."""
     for anchor in anchors.get(value, []):
-        if anchor[0] == "port":
-            bterm = block.findBTerm(anchor[1])
-            if bterm is not None and bterm.getNet() is not None:
-                return bterm.getNet()
-        elif anchor[0] in ("state", "logic"):
-            inst = block.findInst(anchor[1])
-            if inst is None:
-                continue
-            iterm = inst.findITerm(anchor[2])
-            if iterm is not None and iterm.getNet() is not None:
-                return iterm.getNet()
+        if anchor[0] in ("port", "state", "logic"):
+            net = anchor_net(anchor)
+            if net is not None:
+                net_value[net.getId()] = value
+                return net
     return None
 
 
@@ -558,6 +586,66 @@ for inst in new_cells:
     inst.setPlacementStatus("PLACED")
 
 
+# Tap each copied input from the nearest net that carries its signal
+# The first match may be one net of the whole block, behind which the start database has a
+# buffer tree, or a copy of the same gate in another unit. Each input of a copied cell, and
+# each reconnected input, takes the nearest net among every match and its buffer tree, so
+# that no old net collects the loads of all sixteen connection managers.
+equivalents = {}
+
+
+def equivalent_nets(value):
+    if value in equivalents:
+        return equivalents[value]
+    found = {}
+    stack = [net for net in (anchor_net(a) for a in anchors.get(value, []) if a[0] in ("state", "logic")) if net is not None]
+    while stack:
+        net = stack.pop()
+        if net.getId() in found:
+            continue
+        found[net.getId()] = net
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and kind(inst.getMaster()) == "buffer" and not inst.getName().startswith("hold"):
+                output = [t for t in signal_iterms(inst) if t.isOutputSignal()][0].getNet()
+                if output is not None and not output.getBTerms():
+                    stack.append(output)
+    equivalents[value] = list(found.values())
+    return equivalents[value]
+
+
+def tap_cost(net, point):
+    source = driver(net)
+    if source is None:
+        return None
+    x, y = centre(source.getInst())
+    loads = sum(1 for t in net.getITerms() if t.isInputSignal())
+    return (abs(x - point[0]) + abs(y - point[1])) / units + 3.0 * max(0, loads - 10)
+
+
+taps = [(iterm, position[iterm.getInst().getName()]) for inst in new_cells for iterm in signal_iterms(inst)
+        if iterm.isInputSignal() and iterm.getNet() is not None and iterm.getNet().getId() in net_value]
+for inst_name, pin, _, _, _ in report["reconnected"]:
+    target = block.findInst(inst_name)
+    iterm = target.findITerm(pin)
+    if iterm.getNet() is not None and iterm.getNet().getId() in net_value:
+        taps.append((iterm, centre(target)))
+retapped = 0
+for iterm, point in taps:
+    current = iterm.getNet()
+    value = net_value[current.getId()]
+    choices = [(tap_cost(net, point), net.getName(), net) for net in equivalent_nets(value)]
+    choices = [choice for choice in choices if choice[0] is not None]
+    if not choices:
+        continue
+    best = min(choices, key=lambda choice: (choice[0], choice[1]))[2]
+    if best.getId() != current.getId():
+        iterm.disconnect()
+        iterm.connect(best)
+        net_value[best.getId()] = value
+        retapped += 1
+print(f"r12_patch: {retapped} of {len(taps)} inputs retapped to a nearer net of the same signal")
+
 # Clock each new register from the leaf net of the nearest register on the same clock
 def clock_signature(netlist, inst):
     return netlist.signature(inst.findITerm("CLK").getNet())
@@ -649,6 +737,10 @@ while candidates:
 
 for inst in created.values():
     touched.update(t.getNet().getName() for t in signal_iterms(inst) if t.getNet() is not None)
+for inst_name, pin, _, _, _ in report["reconnected"]:
+    net = block.findInst(inst_name).findITerm(pin).getNet()
+    if net is not None:
+        touched.add(net.getName())
 report["touched_nets"] = sorted(name for name in touched if block.findNet(name) is not None)
 added = len(report["added_cells"])
 print(f"r12_patch: added {added} cells ({len(added_flops)} registers), removed {removed}, reconnected {len(report['reconnected'])} pins")
@@ -671,7 +763,7 @@ def next_flops(net, depth=0):
         pin = iterm.getMTerm().getName()
         if kind(inst.getMaster()) == "flop" and pin == "SI":
             found.append(inst)
-        elif re.match(r"^(BUF|HB|INV)", inst.getMaster().getName()) and pin == "A" and depth < 8:
+        elif re.match(r"^(BUF|HB|INV)", inst.getMaster().getName()) and pin == "A" and depth < 40:
             output = [t for t in signal_iterms(inst) if t.isOutputSignal()][0].getNet()
             if output is not None:
                 found.extend(next_flops(output, depth + 1))
@@ -683,7 +775,7 @@ def reaches_port(net, name, depth=0):
         return True
     for iterm in net.getITerms():
         inst = iterm.getInst()
-        if iterm.isInputSignal() and re.match(r"^(BUF|HB|INV)", inst.getMaster().getName()) and depth < 8:
+        if iterm.isInputSignal() and re.match(r"^(BUF|HB|INV)", inst.getMaster().getName()) and depth < 40:
             output = [t for t in signal_iterms(inst) if t.isOutputSignal()][0].getNet()
             if output is not None and reaches_port(output, name, depth + 1):
                 return True
@@ -706,6 +798,9 @@ for chain in range(32):
         if count > 2000:
             sys.exit(f"r12_patch: scan chain {chain} loops")
     if last is None or not reaches_port(net, f"scan_out[{chain}]"):
+        loads = [(t.getInst().getName(), t.getMTerm().getName()) for t in net.getITerms()]
+        print(f"r12_patch: chain {chain} stops at {last.getName() if last else None}, net {net.getName()}, "
+              f"loads {loads[:8]}, next {[f.getName() for f in following]}")
         sys.exit(f"r12_patch: scan chain {chain} does not reach scan_out[{chain}] ({count} flops traced)")
     print(f"scan: chain {chain:2d} {domain:<8s} {count:4d} flops, ends on {last.getName()}")
 
