@@ -252,6 +252,37 @@ share. It fails on any banned cell, on an unknown cell type, on an SLVT share ov
 on a netlist that it cannot parse. ``make signoff`` runs it on ``build/views/conn_sched.v``,
 and ``make cases`` shows it failing on a netlist with one banned cell.
 
+Release 1.2
+===========
+
+Release 1.2 adds two registers in the core domain and changes no port, clock, mode or
+pin. Software written for release 1.1 keeps working, since it never writes the new
+addresses and the reset response time lies above the link layer's own timeouts.
+
+=======  ===========  ======  ===============================================================
+address  name         access  use
+=======  ===========  ======  ===============================================================
+0x0006   RSP_TIME     RW      response time of every wait for a link answer, reset ten units
+                              of 131,072 ``core_clk`` cycles (1.43 to 1.59 ms at 825 MHz)
+0x0007   RSP_TIMEOUT  RW1C    one sticky bit per phy, set when a wait ended at the response
+                              time, cleared by writing 1 or by a core reset
+=======  ===========  ======  ===============================================================
+
+A phy whose OPEN gets no answer in time ends the attempt as on BREAK and sends CANCEL
+before its next OPEN. An unanswered CLOSE ends the connection as on BREAK, and an
+unanswered CANCEL is sent again. A late answer is taken as the event table of
+*Connection scheduler interface* says for the phy's state when it arrives. Poll
+RSP_TIMEOUT to learn that the link layer lost or withheld an answer.
+
+The block of release 1.2 is made by a functional ECO on the routed database of release
+1.1 (run R12, *R12: functional ECO of release 1.2 on the release 1.1 block*). Every cell
+of release 1.1 that the patch does not remove keeps its place, and the outline, pins and
+power grid are those of release 1.1. The patch adds 2,772 cells in the connection
+managers and the register file, 103 of them scan flops spliced into the existing chains,
+and removes 670 gates there. The release 1.2 block is not yet routed to the end or signed
+off, so its views are not delivered; the views and figures in these notes are release
+1.1's.
+
 Known weaknesses
 ================
 

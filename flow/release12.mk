@@ -48,7 +48,7 @@ R12_MERGED_DB := $(R12_DIR)/synth/conn_sched.odb
 R12_PATCHED := $(R12_DIR)/patch/patched.odb
 R12_PATCH_REPORT := $(R12_DIR)/patch/patch.json
 
-.PHONY: r12_netlist r12_patch r12_route r12 r12_views r12_reset_x r12_signoff
+.PHONY: r12_netlist r12_patch r12_route r12 r12_timing r12_views r12_reset_x r12_signoff
 
 r12_netlist: r12_synth start_db
 	@mkdir -p $(dir $(R12_MERGED))
@@ -92,6 +92,15 @@ r12: r12_route $(R12_RESULTS)/6_final.gds
 $(R12_RESULTS)/6_final.gds: $(R12_RESULTS)/5_route.odb
 	$(ORFS_R12) do-finish
 	$(ORFS_R12) do-gds
+
+# Threshold voltage swaps on the extracted patch, in a variant of their own
+R12_TIMING_VARIANT := r12t
+ORFS_R12T = $(ORFS_COMMON) FLOW_VARIANT=$(R12_TIMING_VARIANT) VERILOG_FILES="$(R12_VERILOG)"
+
+r12_timing: r12
+	$(ORFS_R12T) run RUN_SCRIPT=$(FLOW_ROOT)/flow/r12_timing.tcl RUN_LOG_NAME_STEM=r12_timing ECO_SOURCE=$(R12_RESULTS)
+	$(ORFS_R12T) do-finish
+	$(ORFS_R12T) do-gds
 
 # Hand-off views and sign-off of release 1.2
 R12_VIEWS := $(FLOW_ROOT)/build/r12/views

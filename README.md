@@ -36,6 +36,23 @@ negative slack is 0 in every mode and corner.
 
 ## Status
 
+| release | commit | run | state |
+|---|---|---|---|
+| 1.0 | `62a1a53` | P9 | not signed off: `SIGNOFF OPEN` on the clock pin slew at TT |
+| 1.1 | `f2bf34a` | P10 | **signed off**; the figures in the table above are its own |
+| 1.2 | patches in `eco/` on the tree of 1.1, stages from `0610163` | R12 | **not signed off**: the functional ECO is placed and repaired, its full route had not ended (`runs/r12_eco.rst`) |
+
+Release 1.2 bounds every wait of a phy for a link answer (OPEN, CLOSE and CANCEL sent) by a
+response time set in the new register RSP_TIME and records each timeout in the new register
+RSP_TIMEOUT. *Connection scheduler interface* gives the behaviour and its revision note. The
+change is made as a functional ECO on the routed database of release 1.1, so the RTL, bench and
+flow of 1.1 in `rtl/`, `tb/` and `flow/` stay as they are, and `make signoff` still builds and signs
+off release 1.1. The RTL change of 1.2 is `eco/rtl.patch`, which `make r12_src` applies to a copy in
+`build/r12/src`. `make start_db` rebuilds the release 1.1 database from commit `f2bf34a` itself and
+checks its md5 against P10's; a fresh clone reproduced it exactly in 1 h 37 min. `make r12_signoff`
+then runs the ECO stages and `signoff run signoff/conn_sched_r12.toml`, whose `[frozen]` table keeps
+ports, pins, pin order, outline and placement against that database.
+
 Release 1.1 is built from commit `f2bf34a` as run P10, and it is **signed off**. `make signoff`
 from a fresh clone with an empty build folder ended in `SIGNOFF PASS conn_sched: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record`, with `--record` renewing
@@ -96,8 +113,22 @@ Closed:
 - the clock pin slew at TT, by a leaf buffer for registers far from their clock driver (P10)
 - the release build P10 from a fresh clone on the pinned thread count, signed off, and its views
 
+- release 1.2 up to placement: specification and interface with a revision note, RTL patch,
+  synthesis, a netlist that takes the changed modules from the new synthesis and the others from
+  1.1 (`scripts/r12_merge.py`), register correspondence by Yosys (`scripts/r12_equiv.sh`), the
+  cone copy into the 1.1 database (`scripts/r12_patch.py`: 2,772 cells added, 103 of them
+  registers, 670 removed, 231 pins reconnected, every chain at most 370 flops), legalization with
+  every start cell locked and repair of the patch's own nets (`flow/r12_route.tcl`)
+
 Open:
-- no sign-off item; `signoff/pending` is removed
+- release 1.2 is not signed off. Its detailed route that kept the unchanged wires stopped on
+  DRT-1231 (a pin without access point); the stage now reroutes every signal wire on the
+  incremental global route's guides, and that run had not ended. Extraction, the timing swap stage
+  (`make r12_timing`), the views, `make r12_signoff` with `frozen`, `equiv` and `rtl`, and the
+  clean-checkout run of the release 1.2 target have not run. After the repairs, setup read -84.8 ps
+  at SS on placement estimates, which read an unchanged path 61 ps worse than P10's sign-off
+- the tests of release 1.2 (response time runs, `link_reset` expectations) are not yet in `eco/`
+- no sign-off item of release 1.1; `signoff/pending` is removed
 
 Weaknesses outside the sign-off checks, listed so that the block's users know them:
 - mutant survivors 7 and 18. Mutant 7 (`retry.sv` line 309, bit 5 of the sweep wait counter stuck
@@ -108,10 +139,11 @@ Weaknesses outside the sign-off checks, listed so that the block's users know th
   only read that could see the difference is merged with that write, so no legal input can tell it
   apart. The `exhaust` run checks a stored row read back 14,700 cycles after its write. The check
   passes at 28 of 30 and 20 of 20 with the bench of `c8aacb7`, with 7 and 18 surviving
-- an event that meets a full event FIFO is dropped without a record. The FIFO cannot fill at the
-  stated clocks; the `link_reset` run fills one with `link_clk` raised to 1.0 ns, outside them. A
-  dropped CLOSED leaves the phy holding its target, with no timer, until the link layer sends
-  CLOSED, BREAK or PHY_STATUS down or a reset comes
+- an event that meets a full event FIFO is dropped without a record of the drop. The FIFO cannot
+  fill at the stated clocks; the `link_reset` run fills one with `link_clk` raised to 1.0 ns, outside
+  them. In release 1.1 a dropped answer leaves the phy holding its target, with no timer, until the
+  link layer sends CLOSED, BREAK or PHY_STATUS down or a reset comes. Release 1.2 ends each such wait
+  at the response time and sets the phy's RSP_TIMEOUT bit; it is not yet signed off
 - the two-port checks cover pairs of ports, not all four ports sharing one set of rows
 - the `core_clk` and `reg_clk` trunks from the pins to the tree roots are built by the flow's
   clock net repair (three and two SLVT buffers). Moving the pin over the root cost hold and skew
@@ -138,7 +170,8 @@ Icarus Verilog, KLayout and rumur, as installed on this machine.
 | `constraints/` | SDC for the `func` and `shift` modes, in ps and fF |
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, scan, macro, pin, power, clock and routing hooks |
 | `scripts/` | cell-list builder, banned-cell check, floorplan check, scan shift and four-state reset simulations, view read-back, tables of the integration notes |
-| `signoff/` | sign-off configuration, the specification's limits and the list of open items (`pending`, present only while an item is open) |
+| `eco/` | patches of release 1.2 to the RTL and bench of release 1.1 |
+| `signoff/` | sign-off configurations of releases 1.1 and 1.2, the specification's limits and the list of open items (`pending`, present only while an item is open) |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | runs table, run records, layout picture and report excerpts |
 | `tests/cases/` | bad inputs that show each own check failing |
@@ -158,6 +191,8 @@ Debian package `rumur`.
 | `make function` | the testbench runs through `signoff` |
 | `make -f flow/flow.mk place` | restricted cell list, synthesis, floorplan, scan, placement into `build/flow/` |
 | `make signoff` | the whole flow to the ECO stage on the pinned 12 threads, GDS and views, scan shift, cell-list check of the routed netlist, four-state reset simulation and `signoff run` in both modes at SS, TT and FF, outside CI (P10: 1 h 40 min to the ECO stage at a peak of 34.9 GB, 2 h 40 min in all) |
+| `make start_db` | release 1.1's routed database rebuilt from commit `f2bf34a` in `build/r11/`, checked against P10's md5 |
+| `make r12_signoff` | release 1.2: patched RTL, synthesis, merged netlist, register correspondence, cone copy, placement, repair and route, finish, views, scan shift and `signoff run signoff/conn_sched_r12.toml` |
 | `make views` | hand-off views (GDS, LEF, both netlists, SS, TT and FF timing models, SPEF, SDC of each mode) from the final database into `build/views/`, each read back in OpenROAD or KLayout |
 | `make cases` | the own checks on their bad inputs in `tests/cases/`, each expected to fail |
 | `make picture PICTURE=runs/layout_p10.png` | layout picture of the routed block |
