@@ -294,8 +294,9 @@ These are outside the sign-off checks, and are listed so that you can allow for 
   sign-off, the smallest margins of the block.
 - The event FIFO of each phy cannot be filled with legal link traffic. The ``link_reset``
   run fills one with ``link_clk`` at 1.0 ns, outside the stated clocks. An event that meets
-  a full FIFO is dropped without a record, and a dropped CLOSED leaves the phy holding its
-  target until CLOSED, BREAK, PHY_STATUS down or a reset.
+  a full FIFO is dropped without a record of the drop. In release 1.1 a dropped answer
+  leaves the phy holding its target until CLOSED, BREAK, PHY_STATUS down or a reset; in
+  release 1.2 the response time ends the wait and sets the phy's RSP_TIMEOUT bit.
 - Port fairness on shared targets is measured for pairs of ports released up to three
   cycles apart (run ``arbiter``), not for all four ports sharing one row set.
 - Two mutants survive (28 of 30 caught with the bench of ``c8aacb7``): bit 5 of the retry

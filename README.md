@@ -119,6 +119,14 @@ Closed:
   cone copy into the 1.1 database (`scripts/r12_patch.py`: 2,772 cells added, 103 of them
   registers, 670 removed, 231 pins reconnected, every chain at most 370 flops), legalization with
   every start cell locked and repair of the patch's own nets (`flow/r12_route.tcl`)
+- release 1.2 tests in `eco/tb.patch`, written from the revised specification apart from the RTL
+  change: a new run `response` (every phy through unanswered OPEN, CLOSE and CANCEL waits, late
+  answers, the register writes, a core reset) and the `link_reset` overrun, which now drops a
+  CLOSED, an OPEN_ACCEPT and an OPEN_REJECT and expects the response time to end each wait. On the
+  patched RTL `signoff run signoff/conn_sched_r12.toml --only bench,coverage,mutants` passed: 11 of 11
+  runs, coverage 99.0% of lines and 98.6% of branches, mutants 28 of 30 and 20 of 20. The bench ran
+  on the RTL patch of `168a1c1`; the patch of `d28c4b8` only declares `rsp_unit` ahead of its first
+  use, for Icarus. Each new check was seen to fail on a scratch edit of the patched RTL (18 bad inputs)
 
 Open:
 - release 1.2 is not signed off. Its detailed route that kept the unchanged wires stopped on
@@ -127,7 +135,6 @@ Open:
   (`make r12_timing`), the views, `make r12_signoff` with `frozen`, `equiv` and `rtl`, and the
   clean-checkout run of the release 1.2 target have not run. After the repairs, setup read -84.8 ps
   at SS on placement estimates, which read an unchanged path 61 ps worse than P10's sign-off
-- the tests of release 1.2 (response time runs, `link_reset` expectations) are not yet in `eco/`
 - no sign-off item of release 1.1; `signoff/pending` is removed
 
 Weaknesses outside the sign-off checks, listed so that the block's users know them:
@@ -144,6 +151,11 @@ Weaknesses outside the sign-off checks, listed so that the block's users know th
   them. In release 1.1 a dropped answer leaves the phy holding its target, with no timer, until the
   link layer sends CLOSED, BREAK or PHY_STATUS down or a reset comes. Release 1.2 ends each such wait
   at the response time and sets the phy's RSP_TIMEOUT bit; it is not yet signed off
+- release 1.2 tests leave out an answer and the end of a wait in the same cycle, a write of 1 that
+  meets a new timeout, a change of the unit during a wait and any timeout with the long unit (too
+  long for a short run). The reference model's check that each CLOSE has a close condition fails
+  falsely under heavy dispatch back-pressure on some seeds other than the one that sign-off uses
+  (seeds 5 and 10 of `close` and `reg_reset`), in release 1.1's bench too
 - the two-port checks cover pairs of ports, not all four ports sharing one set of rows
 - the `core_clk` and `reg_clk` trunks from the pins to the tree roots are built by the flow's
   clock net repair (three and two SLVT buffers). Moving the pin over the root cost hold and skew
