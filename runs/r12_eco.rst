@@ -93,8 +93,14 @@ iteration::
 
 The current stage therefore removes every signal wire after the incremental global route and
 routes the whole block on its guides. That reroutes more than the nets whose pins changed,
-which the release 1.2 change request asks for, and the clock nets are rerouted too. That run
-had not ended when this record was written.
+which the release 1.2 change request asks for, and the clock nets are rerouted too. The first
+such run reported 32,694 violations after iteration 0 and was killed by the kernel out of
+memory (35.1 GB resident) in its first optimization iteration, while the bench and mutant
+runs of the release 1.2 tests compiled on the same machine::
+
+    Out of memory: Killed process 9530 (openroad.bin) total-vm:36253880kB, anon-rss:35077480kB
+
+The stage was started again alone.
 
 Not run
 =======

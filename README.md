@@ -40,7 +40,7 @@ negative slack is 0 in every mode and corner.
 |---|---|---|---|
 | 1.0 | `62a1a53` | P9 | not signed off: `SIGNOFF OPEN` on the clock pin slew at TT |
 | 1.1 | `f2bf34a` | P10 | **signed off**; the figures in the table above are its own |
-| 1.2 | patches in `eco/` on the tree of 1.1, stages from `0610163` | R12 | **not signed off**: the functional ECO is placed and repaired, its full route had not ended (`runs/r12_eco.rst`) |
+| 1.2 | patches in `eco/` on the tree of 1.1, stages from `0610163` | R12 | **not signed off**: the functional ECO is placed and repaired, not yet routed (`runs/r12_eco.rst`) |
 
 Release 1.2 bounds every wait of a phy for a link answer (OPEN, CLOSE and CANCEL sent) by a
 response time set in the new register RSP_TIME and records each timeout in the new register
@@ -131,7 +131,8 @@ Closed:
 Open:
 - release 1.2 is not signed off. Its detailed route that kept the unchanged wires stopped on
   DRT-1231 (a pin without access point); the stage now reroutes every signal wire on the
-  incremental global route's guides, and that run had not ended. Extraction, the timing swap stage
+  incremental global route's guides. Its first run was killed out of memory (35.1 GB) while the
+  test runs compiled alongside, and it was started again alone. Extraction, the timing swap stage
   (`make r12_timing`), the views, `make r12_signoff` with `frozen`, `equiv` and `rtl`, and the
   clean-checkout run of the release 1.2 target have not run. After the repairs, setup read -84.8 ps
   at SS on placement estimates, which read an unchanged path 61 ps worse than P10's sign-off
