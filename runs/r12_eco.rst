@@ -102,6 +102,13 @@ runs of the release 1.2 tests compiled on the same machine::
 
 The stage was started again alone.
 
+A stray earlier run of ``r12_equiv.sh``, which had been meant to be stopped, went on for
+three hours and then wrote an empty list over the good one. A later patch that read it kept
+every old cone and added only the 103 registers, unconnected. That database was not routed
+further. The script now fails when the log counts unproven signals and no register is listed,
+and on any log without a count. It was seen failing on a missing netlist. The empty-list guard
+has not yet been seen failing. The list was being made again when this record was written.
+
 Not run
 =======
 

@@ -81,4 +81,13 @@ grep -a -q 'unproven \$equiv cells' "$work/equiv.log" || grep -a -q 'Equivalence
 # List the registers behind the unproven signals
 grep -a 'Unproven \$equiv' "$work/equiv.log" | sed -E 's/.*: \\(.*)_gold( \[[0-9]+\])? \\.*/\1/' \
   | grep -E '\.IQN?$' | sed -E 's/\.IQN?$//' | sort -u > "$output"
+# Fail on a list that the log does not bear out
+unproven=$(grep -a -o 'Found a total of [0-9]* unproven' "$work/equiv.log" | grep -o '[0-9]*' || true)
+[ -n "$unproven" ] || grep -a -q 'Equivalence successfully proven' "$work/equiv.log" \
+  || { rm -f "$output"; echo "r12_equiv: FAIL no unproven count in $work/equiv.log"; exit 1; }
+if [ "${unproven:-0}" -gt 0 ] && [ ! -s "$output" ]; then
+  rm -f "$output"
+  echo "r12_equiv: FAIL $unproven signals unproven but no register listed"
+  exit 1
+fi
 echo "r12_equiv: $(wc -l < "$output") registers with a changed next state, listed in $output"
