@@ -216,17 +216,9 @@ write_db $target/r12_grt.odb
 if {[info exists ::env(R12_STOP)] && $::env(R12_STOP) eq "grt"} {
   exit
 }
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-puts "r12_route: removed the wires of all $cleared other routed nets for the detailed route"
-detailed_route -output_drc $::env(REPORTS_DIR)/r12_route_drc.rpt -or_seed 42 -verbose 1
-
-# Fill the rows again
+# Fill the rows again before the detailed route
+# Decap cells placed after routing can break spacing to the wires (the release flow fills
+# before its detailed route for that reason), so the router sees the fill.
 set fill_masters {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -238,6 +230,19 @@ foreach lib [[ord::get_db] getLibs] {
 filler_placement $fill_masters
 check_placement
 global_connect
+
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "r12_route: removed the wires of all $cleared other routed nets for the detailed route"
+detailed_route -output_drc $::env(REPORTS_DIR)/r12_route_drc.rpt -or_seed 42 -verbose 1
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/r12_antennas.rpt]
+puts "r12_route: $violations nets break an antenna rule after the detailed route"
+
 
 # Write the list of rerouted nets for the record
 set file [open $::env(REPORTS_DIR)/r12_rerouted.txt w]

@@ -94,10 +94,15 @@ $(R12_RESULTS)/6_final.gds: $(R12_RESULTS)/5_route.odb
 	$(ORFS_R12) do-gds
 
 # Threshold voltage swaps on the extracted patch, in a variant of their own
+# The stage always runs: with no path under its margins it swaps nothing and the database
+# is the routed one.
 R12_TIMING_VARIANT := r12t
+R12T_RESULTS := $(FLOW_WORK)/results/asap7/conn_sched/$(R12_TIMING_VARIANT)
 ORFS_R12T = $(ORFS_COMMON) FLOW_VARIANT=$(R12_TIMING_VARIANT) VERILOG_FILES="$(R12_VERILOG)"
 
-r12_timing: r12
+r12_timing: r12 $(R12T_RESULTS)/6_final.gds
+
+$(R12T_RESULTS)/6_final.gds: $(R12_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/r12_timing.tcl
 	$(ORFS_R12T) run RUN_SCRIPT=$(FLOW_ROOT)/flow/r12_timing.tcl RUN_LOG_NAME_STEM=r12_timing ECO_SOURCE=$(R12_RESULTS)
 	$(ORFS_R12T) do-finish
 	$(ORFS_R12T) do-gds
@@ -106,15 +111,15 @@ r12_timing: r12
 R12_VIEWS := $(FLOW_ROOT)/build/r12/views
 R12_CONFIG := signoff/conn_sched_r12.toml
 
-r12_views: r12
-	$(MAKE) --no-print-directory views ECO_VARIANT=$(R12_VARIANT) VIEWS=$(R12_VIEWS) \
+r12_views: r12_timing
+	$(MAKE) --no-print-directory views ECO_VARIANT=$(R12_TIMING_VARIANT) VIEWS=$(R12_VIEWS) \
 		FLOW_VERILOG="$(R12_VERILOG)"
 
 # Four-state reset simulation of the patched RTL
 r12_reset_x: r12_src
 	scripts/reset_x.sh $(foreach file,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),--replace $(file)=$(R12_SRC)/$(file))
 
-r12_signoff: r12 r12_views r12_reset_x
-	scripts/scan_shift.sh --log $(R12_DIR)/patch/patch.log $(R12_RESULTS)/6_final.odb
+r12_signoff: r12_timing r12_views r12_reset_x
+	scripts/scan_shift.sh --log $(R12_DIR)/patch/patch.log $(R12T_RESULTS)/6_final.odb
 	python3 scripts/check_cells.py $(R12_VIEWS)/conn_sched.v
 	signoff run $(R12_CONFIG) --out build/signoff/r12 $(SIGNOFF_ARGS)

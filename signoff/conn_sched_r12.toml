@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/r12/synth/conn_sched.v"
-odb = "build/flow/results/asap7/conn_sched/r12/6_final.odb"
-gds = "build/flow/results/asap7/conn_sched/r12/6_final.gds"
+odb = "build/flow/results/asap7/conn_sched/r12t/6_final.odb"
+gds = "build/flow/results/asap7/conn_sched/r12t/6_final.gds"
 
 # Release 1.2 is a functional ECO on the routed database of release 1.1
 [frozen]
