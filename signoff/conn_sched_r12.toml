@@ -13,8 +13,8 @@ gds = "build/flow/results/asap7/conn_sched/r12t/6_final.gds"
 [frozen]
 start = "build/r11/src/build/flow/results/asap7/conn_sched/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["g_phy*.u_conn/_*_", "u_csr/_*_", "u_csr/wire23182", "u_csr/place12244", "FILLER*", "DECAP*"]
-reason = "the patch removes 668 synthesis gates of the connection managers and the register file whose loads moved to the copied cones, and the two repair buffers u_csr/wire23182 and u_csr/place12244 on those nets (build/r12/patch/patch.json lists each); the fill and decap cells around the new cells are removed and the rows filled again before the detailed route"
+except = ["g_phy*.u_conn/_*_", "u_csr/_*_", "u_csr/wire23182", "u_csr/place12244"]
+reason = "the patch removes 668 synthesis gates of the connection managers and the register file whose loads moved to the copied cones, and the two repair buffers u_csr/wire23182 and u_csr/place12244 on those nets (build/r12/patch/patch.json lists each)"
 
 # restricted cell list
 [platform]
