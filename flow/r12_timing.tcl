@@ -26,11 +26,42 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 
+# Endpoints of the changed paths: register and macro inputs that a cell of the patch drives
+set patch_ends {}
+foreach name [dict keys $patch_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && ([$master findMTerm CLK] ne "NULL" || [$master isBlock])} {
+        lappend patch_ends [get_pins [$load getName /]]
+      }
+    }
+  }
+}
+if {[llength $patch_ends] == 0} {
+  error "r12_timing: no register or macro input is driven by a cell of $source/r12_new_cells.txt"
+}
+puts "r12_timing: [llength $patch_ends] register and macro inputs driven by the patch"
+
 proc timing_report {stage} {
+  global patch_ends
   puts "r12_timing: $stage"
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+  foreach {check corner} {max slow min fast} {
+    set path [lindex [find_timing_paths -to $patch_ends -path_delay $check -corner $corner] 0]
+    puts [format "r12_timing: changed paths, worst %s slack at %s %s ps to %s" \
+      [expr {$check eq "max" ? "setup" : "hold"}] $corner [sta::format_time [$path slack] 2] \
+      [get_full_name [$path pin]]]
+  }
 }
 timing_report "before the swaps"
 
