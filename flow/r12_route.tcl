@@ -155,7 +155,24 @@ foreach inst [$block getInsts] {
 set before [llength [$block getInsts]]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin 10 -allow_setup_violations -skip_buffer_removal
+restore_start $block $new_cells $masters
+# Setting the start cells back undoes what the repairs gained on them, so the patch's own
+# cells are sized again with every start cell kept as it is
+estimate_parasitics -placement
+puts "r12_route: timing with the start cells set back"
+report_worst_slack -max
+report_worst_slack -min
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]] || [dict exists $new_cells [$inst getName]]} {
+    continue
+  }
+  $inst setDoNotTouch 1
+}
+repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+repair_timing -hold -hold_margin 30 -allow_setup_violations -skip_buffer_removal
 restore_start $block $new_cells $masters
 set after [llength [$block getInsts]]
 puts "r12_route: the repairs added [expr {$after - $before}] cells"
@@ -194,24 +211,28 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 2 -fields {fanout cap slew}
+if {[info exists ::env(R12_STOP)] && $::env(R12_STOP) eq "repaired"} {
+  exit
+}
 
-# Reroute the nets whose pins changed
-# The incremental global route guides only the changed nets. Detailed routing of those
-# nets alone stopped on DRT-1231 (pin without access point) at flops next to the new
-# cells, on nets that had kept their wires, so every signal wire is removed and the
-# detailed router routes the whole block on the kept and updated guides.
-source [file join [file dirname [info script]] global_route.tcl]
-global_route -start_incremental
+# Route the block again
+# The patch and the repairs change nets outside an incremental global route session, which
+# only sees changes made between its start and its end. An incremental run therefore kept
+# the release 1.1 guides of nets that had gained pins and gave none to the patch's new nets,
+# and the detailed route left 2,795 nets open with no violation reported (run R12, first
+# route). Detailed routing of the changed nets alone had stopped on DRT-1231 (pin without
+# access point) at flops next to the new cells. So every signal wire is removed, the whole
+# block is routed globally, and the detailed router routes it on those guides.
 set cleared 0
-dict for {name _} $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-puts "r12_route: removed the wires of $cleared nets whose pins changed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/r12_congestion.rpt
+puts "r12_route: removed the wires of all $cleared routed nets"
+source [file join [file dirname [info script]] global_route.tcl]
+global_route -congestion_report_file $::env(REPORTS_DIR)/r12_congestion.rpt -verbose
 write_db $target/r12_grt.odb
 if {[info exists ::env(R12_STOP)] && $::env(R12_STOP) eq "grt"} {
   exit
@@ -231,14 +252,6 @@ filler_placement $fill_masters
 check_placement
 global_connect
 
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-puts "r12_route: removed the wires of all $cleared other routed nets for the detailed route"
 detailed_route -output_drc $::env(REPORTS_DIR)/r12_route_drc.rpt -or_seed 42 -verbose 1
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/r12_antennas.rpt]
 puts "r12_route: $violations nets break an antenna rule after the detailed route"

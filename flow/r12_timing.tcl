@@ -57,7 +57,7 @@ proc timing_report {stage} {
   report_worst_slack -min
   report_tns
   foreach {check corner} {max slow min fast} {
-    set path [lindex [find_timing_paths -to $patch_ends -path_delay $check -corner $corner] 0]
+    set path [lindex [find_timing_paths -to $patch_ends -path_delay $check -corner $corner -sort_by_slack] 0]
     puts [format "r12_timing: changed paths, worst %s slack at %s %s ps to %s" \
       [expr {$check eq "max" ? "setup" : "hold"}] $corner [sta::format_time [$path slack] 2] \
       [get_full_name [$path pin]]]
@@ -95,14 +95,28 @@ proc try_swap {inst from to check floor} {
 }
 
 # List a path's data cells from the endpoint back, patch cells first
-proc path_cells {end patch_cells} {
+# With registers set, the capturing and then the launching register lead the list, so that
+# a hold loop, which reverses it, tries them last: a scan hop from one flop's output straight
+# into the next flop's scan input has no other cell to slow.
+proc path_cells {end patch_cells {registers 0}} {
   set patched {}
   set others {}
   set names {}
-  foreach pin [lrange [[$end path] pins] 1 end] {
+  set first {}
+  set pins [[$end path] pins]
+  if {$registers && ![[lindex $pins 0] is_top_level_port]} {
+    set capture [get_cells -of_objects [lindex $pins 0]]
+    if {[[[sta::sta_to_db_inst $capture] getMaster] findMTerm CLK] ne "NULL"} {
+      set first [list $capture]
+    }
+  }
+  foreach pin [lrange $pins 1 end] {
     set cell [get_cells -of_objects $pin]
     set master [[sta::sta_to_db_inst $cell] getMaster]
     if {[$master findMTerm CLK] ne "NULL" || [$master isBlock]} {
+      if {$registers && [$master findMTerm CLK] ne "NULL"} {
+        lappend first $cell
+      }
       break
     }
     set name [get_full_name $cell]
@@ -116,7 +130,7 @@ proc path_cells {end patch_cells} {
       lappend others $cell
     }
   }
-  return [concat $patched $others]
+  return [concat $first $patched $others]
 }
 
 set swapped {}
@@ -163,7 +177,7 @@ set hold_swaps 0
 for {set round 0} {$round < 40} {incr round} {
   set picks {}
   foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -sort_by_slack] {
-    foreach cell [lreverse [path_cells $end $patch_cells]] {
+    foreach cell [lreverse [path_cells $end $patch_cells 1]] {
       if {![dict exists $tried [get_full_name $cell]]} {
         lappend picks $cell
         dict set tried [get_full_name $cell] 1
