@@ -211,6 +211,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 2 -fields {fanout cap slew}
+write_db $target/r12_repaired.odb
 if {[info exists ::env(R12_STOP)] && $::env(R12_STOP) eq "repaired"} {
   exit
 }
@@ -231,8 +232,13 @@ foreach net [$block getNets] {
   }
 }
 puts "r12_route: removed the wires of all $cleared routed nets"
+# As in the release flow's global route step: pin access first, then the stock arguments.
+# Without pin access the global router was still removing overflow after 28 extra
+# iterations, where the release flow needed two.
 source [file join [file dirname [info script]] global_route.tcl]
-global_route -congestion_report_file $::env(REPORTS_DIR)/r12_congestion.rpt -verbose
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/r12_congestion.rpt \
+  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 write_db $target/r12_grt.odb
 if {[info exists ::env(R12_STOP)] && $::env(R12_STOP) eq "grt"} {
   exit
