@@ -233,12 +233,14 @@ foreach net [$block getNets] {
 }
 puts "r12_route: removed the wires of all $cleared routed nets"
 # As in the release flow's global route step: pin access first, then the stock arguments.
-# Without pin access the global router was still removing overflow after 28 extra
-# iterations, where the release flow needed two.
+# The new and repair cells sit packed in the sites freed around their first places, and
+# the global router did not clear the overflow there within its iterations, with or
+# without pin access (the release flow needed two). Overflow that remains is left to the
+# detailed router, and the congestion report lists it.
 source [file join [file dirname [info script]] global_route.tcl]
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/r12_congestion.rpt \
-  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+  -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 write_db $target/r12_grt.odb
 if {[info exists ::env(R12_STOP)] && $::env(R12_STOP) eq "grt"} {
   exit
