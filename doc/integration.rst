@@ -279,9 +279,11 @@ The block of release 1.2 is made by a functional ECO on the routed database of r
 of release 1.1 that the patch does not remove keeps its place, and the outline, pins and
 power grid are those of release 1.1. The patch adds 2,772 cells in the connection
 managers and the register file, 103 of them scan flops spliced into the existing chains,
-and removes 670 gates there. The release 1.2 block is not yet routed to the end or signed
-off, so its views are not delivered; the views and figures in these notes are release
-1.1's.
+and removes 668 gates there and two repair buffers. Its cones hang on the outputs of the
+state registers, which loads start paths, and its cells sit in the densest part of the
+block. The ECO reroutes every signal net, clock nets included. No route of release 1.2 is
+complete and signed off yet, so its views are not delivered; the views and figures in
+these notes are release 1.1's.
 
 Known weaknesses
 ================

@@ -40,7 +40,7 @@ negative slack is 0 in every mode and corner.
 |---|---|---|---|
 | 1.0 | `62a1a53` | P9 | not signed off: `SIGNOFF OPEN` on the clock pin slew at TT |
 | 1.1 | `f2bf34a` | P10 | **signed off**; the figures in the table above are its own |
-| 1.2 | patches in `eco/` on the tree of 1.1, stages from `0610163` | R12 | **not signed off**: the functional ECO is placed and repaired, not yet routed (`runs/r12_eco.rst`) |
+| 1.2 | patches in `eco/` on the tree of 1.1; ECO stages of `d8631ba` | R12 | **not signed off**: the first route left 2,795 nets open; the second, with a full global route, had not converged when this was written (`runs/r12_eco.rst`) |
 
 Release 1.2 bounds every wait of a phy for a link answer (OPEN, CLOSE and CANCEL sent) by a
 response time set in the new register RSP_TIME and records each timeout in the new register
@@ -52,6 +52,14 @@ off release 1.1. The RTL change of 1.2 is `eco/rtl.patch`, which `make r12_src` 
 checks its md5 against P10's; a fresh clone reproduced it exactly in 1 h 37 min. `make r12_signoff`
 then runs the ECO stages and `signoff run signoff/conn_sched_r12.toml`, whose `[frozen]` table keeps
 ports, pins, pin order, outline and placement against that database.
+
+How to build each release:
+- 1.1: check out `f2bf34a` and run `make signoff` there (run P10). `runs/signoff.csv` at that
+  commit holds its figures; the tree of later commits keeps 1.1's RTL, bench and flow, but the
+  record of figures follows the latest signed-off or recorded run.
+- 1.2: on the current tree, `make r12_signoff` (it runs `make start_db` first, which builds 1.1's
+  database from `f2bf34a` in `build/r11/`). Its sign-off run under the release bars is
+  `signoff run signoff/conn_sched_r12.toml --release --record`.
 
 Release 1.1 is built from commit `f2bf34a` as run P10, and it is **signed off**. `make signoff`
 from a fresh clone with an empty build folder ended in `SIGNOFF PASS conn_sched: 28 passed; not
@@ -113,12 +121,16 @@ Closed:
 - the clock pin slew at TT, by a leaf buffer for registers far from their clock driver (P10)
 - the release build P10 from a fresh clone on the pinned thread count, signed off, and its views
 
-- release 1.2 up to placement: specification and interface with a revision note, RTL patch,
+- release 1.2 up to routing: specification and interface with a revision note, RTL patch,
   synthesis, a netlist that takes the changed modules from the new synthesis and the others from
   1.1 (`scripts/r12_merge.py`), register correspondence by Yosys (`scripts/r12_equiv.sh`), the
   cone copy into the 1.1 database (`scripts/r12_patch.py`: 2,772 cells added, 103 of them
   registers, 670 removed, 231 pins reconnected, every chain at most 370 flops), legalization with
-  every start cell locked and repair of the patch's own nets (`flow/r12_route.tcl`)
+  every start cell locked, repair of the patch's own nets, a full global and detailed route
+  (`flow/r12_route.tcl`), and a threshold voltage swap stage with every start-cell swap listed
+  (`flow/r12_timing.tcl`). The patched database reproduced bit for bit in two build folders
+  (md5 `64672e19`). `signoff run --only frozen` passed on the globally routed database with the
+  670 removals named in `[frozen] except`
 - release 1.2 tests in `eco/tb.patch`, written from the revised specification apart from the RTL
   change: a new run `response` (every phy through unanswered OPEN, CLOSE and CANCEL waits, late
   answers, the register writes, a core reset) and the `link_reset` overrun, which now drops a
@@ -129,13 +141,24 @@ Closed:
   use, for Icarus. Each new check was seen to fail on a scratch edit of the patched RTL (18 bad inputs)
 
 Open:
-- release 1.2 is not signed off. Its detailed route that kept the unchanged wires stopped on
-  DRT-1231 (a pin without access point); the stage now reroutes every signal wire on the
-  incremental global route's guides. Its first run was killed out of memory (35.1 GB) while the
-  test runs compiled alongside, and it was started again alone. Extraction, the timing swap stage
-  (`make r12_timing`), the views, `make r12_signoff` with `frozen`, `equiv` and `rtl`, and the
-  clean-checkout run of the release 1.2 target have not run. After the repairs, setup read -84.8 ps
-  at SS on placement estimates, which read an unchanged path 61 ps worse than P10's sign-off
+- release 1.2 is not signed off (run R12, `runs/r12_eco.rst`). The first route (stages of `78a26f3`)
+  rerouted every signal wire on an incremental global route; its detailed route counted 0
+  violations, but the incremental route had kept release 1.1 guides for nets that the patch had
+  changed before its session, and sign-off found 2,795 nets open (`routing`, `lvs`). On that
+  database sign-off passed `equiv`, `rtl`, `frozen` (cells added 2,795, removed 670, resized 0,
+  moved 0 at the global route), `bench`, `coverage`, `mutants`, `gatesim`, `drc`, `power`, `ir` and
+  `goals`; these do not stand for a complete route. Its setup misses (-151.7 ps) lie on start
+  paths whose nets now also carry the new cones (the output of `g_phy[3].u_conn/state[2]` went
+  from 2 to 10 loads); 537 threshold voltage swaps of start cells met setup (+2.1 ps), and scan
+  hops between new flops missed hold by up to 10.1 ps
+- the second route (`d8631ba`) routes the whole block globally: 92 gcells over, all in the
+  connection managers' 20 x 23 um window, where the patch packs its cells, and its detailed
+  route had 10,418 violations after iteration 3 (release 1.1: 48). Next: spread the new cells
+  with a density target before the global route, drive the new cones from the state registers
+  through buffers, and judge the global route at 0 overflow before a detailed route. Extraction,
+  views, `make r12_signoff` and `signoff run --release` of a complete route have not run
+- `make r12_signoff` renews no record: release 1.2's figures differ from `runs/signoff.csv`
+  (P10's), so its `record` check fails until a complete run is recorded with `--record`
 - no sign-off item of release 1.1; `signoff/pending` is removed
 
 Weaknesses outside the sign-off checks, listed so that the block's users know them:
@@ -205,7 +228,7 @@ Debian package `rumur`.
 | `make -f flow/flow.mk place` | restricted cell list, synthesis, floorplan, scan, placement into `build/flow/` |
 | `make signoff` | the whole flow to the ECO stage on the pinned 12 threads, GDS and views, scan shift, cell-list check of the routed netlist, four-state reset simulation and `signoff run` in both modes at SS, TT and FF, outside CI (P10: 1 h 40 min to the ECO stage at a peak of 34.9 GB, 2 h 40 min in all) |
 | `make start_db` | release 1.1's routed database rebuilt from commit `f2bf34a` in `build/r11/`, checked against P10's md5 |
-| `make r12_signoff` | release 1.2: patched RTL, synthesis, merged netlist, register correspondence, cone copy, placement, repair and route, finish, views, scan shift and `signoff run signoff/conn_sched_r12.toml` |
+| `make r12_signoff` | release 1.2: patched RTL, synthesis, merged netlist, register correspondence, cone copy, placement, repair and route (`flow/r12_route.tcl`), finish, threshold voltage swaps (`flow/r12_timing.tcl`, variant `r12t`), views, scan shift and `signoff run signoff/conn_sched_r12.toml` |
 | `make views` | hand-off views (GDS, LEF, both netlists, SS, TT and FF timing models, SPEF, SDC of each mode) from the final database into `build/views/`, each read back in OpenROAD or KLayout |
 | `make cases` | the own checks on their bad inputs in `tests/cases/`, each expected to fail |
 | `make picture PICTURE=runs/layout_p10.png` | layout picture of the routed block |
