@@ -137,6 +137,9 @@ output into the next one's scan input; trying the launching register too (from `
 left -0.9 ps. Buffering the new loads away from the start nets would cost fewer swaps, and was
 not tried.
 
+``runs/layout_r12_first.png`` shows the first route after the swap stage (``make picture
+ECO_VARIANT=r12t``), with the 2,795 open nets; it is the only routed picture of release 1.2.
+
 Second route: full global route
 ===============================
 
