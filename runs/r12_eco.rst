@@ -178,8 +178,16 @@ iteration             P10 (release 1.1)        R12, second route
 3                     48                       10,418
 ====================  =======================  ========================
 
-Iteration 3 took 22 min 33 s, at a peak of 38.2 GB, and iteration 4 was running when this
-record was written. The run was left going; its result is not part of this record.
+Iteration 3 took 22 min 33 s, at a peak of 38.2 GB. The run was stopped in iteration 4, as it
+would not have converged in the time left.
+
+A trial then legalized each new and repair cell with two empty sites on either side, in the
+sites freed within 8 um of its first place, and stopped after the global route
+(``R12_STOP=grt``, the stage of ``d8631ba`` with that change, not committed). Setup on
+placement estimates read -292.2 ps before the repairs and -112.7 ps after them (against -141.5
+and -75.3 ps packed), and the global router was still removing overflow after its 30 extra
+iterations and 9 more of a second round, when it was stopped. Spreading the cells within a few
+microns of the hot spot neither clears it nor keeps the timing, so the trial was not adopted.
 
 Not done
 ========
@@ -194,9 +202,10 @@ Not done
 
 Next steps, from what the runs above showed:
 
-- Spread the patch: place the new and repair cells with a density target in a wider window
-  around the connection managers (or in free rows next to them) instead of the sites freed
-  within 4 um, and judge the global route (overflow 0, as in P10) before a detailed route.
+- Move logic out of the hot spot rather than spread it inside: place the patch's cells with a
+  density target over a wider region (for example by incremental global placement of the new
+  cells alone, every start cell fixed), trading wire for routability, and judge the global
+  route (overflow 0, as in P10) before a detailed route. Padding within 8 um did not serve.
 - Keep the start nets' load: drive the new cones from the state registers through one buffer
   per tapped net, which also spares most of the 537 threshold voltage swaps of start cells.
 - Keep the full global route of ``4b67707``: the incremental route cannot see changes made

@@ -43,6 +43,7 @@ R12     ``78a26f3`` on P10          routed       -151.7      -16,122.7   -10.1  
 R12     ``84bae93`` on P10          swaps        +2.1        0           -10.1     not read   0      not read    not read
 R12     ``d8631ba`` on P10          placement    -75.3       not read    +10.5     not run    n/a    not read    not read
 R12     ``d8631ba`` on P10          global rte   not read    not read    not read  92         n/a    not read    not read
+R12     ``d8631ba`` on P10          detail rte   not read    not read    not read  92         10,418 not read    not read
 ======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
 
 The cell count of P4 at global route includes the tap cells. The clock tree row of P8 is read
@@ -69,10 +70,11 @@ Records
 * P9: release build from a fresh clone, its ECO passes and its sign-off
 * P10: signed-off release build from a clean checkout, with the far-register clock leaves
 * R12: functional ECO of release 1.2 on P10's database: a first route with 2,795 nets left
-  open, and a second route that had not converged when it was recorded
+  open, and a second route whose detailed route did not converge and was stopped
 
 R12's placement rows read placement estimates after the repairs of the patch, for every net
 of the block including the routed ones of release 1.1. Its routed row is the flow's final
 report on the extracted first route, whose 2,795 open nets the sign-off run found (the router
 counted 0 violations); its swaps row is the swap stage's reading of the same database. The
-second route's detailed routing counts are in the R12 record.
+second route's detail row gives the router's count after iteration 3, when it was stopped in
+iteration 4.

@@ -40,7 +40,7 @@ negative slack is 0 in every mode and corner.
 |---|---|---|---|
 | 1.0 | `62a1a53` | P9 | not signed off: `SIGNOFF OPEN` on the clock pin slew at TT |
 | 1.1 | `f2bf34a` | P10 | **signed off**; the figures in the table above are its own |
-| 1.2 | patches in `eco/` on the tree of 1.1; ECO stages of `d8631ba` | R12 | **not signed off**: the first route left 2,795 nets open; the second, with a full global route, had not converged when this was written (`runs/r12_eco.rst`) |
+| 1.2 | patches in `eco/` on the tree of 1.1; ECO stages of `d8631ba` | R12 | **not signed off**: the first route left 2,795 nets open; the second, with a full global route, did not converge and was stopped (`runs/r12_eco.rst`) |
 
 Release 1.2 bounds every wait of a phy for a link answer (OPEN, CLOSE and CANCEL sent) by a
 response time set in the new register RSP_TIME and records each timeout in the new register
@@ -153,8 +153,10 @@ Open:
   hops between new flops missed hold by up to 10.1 ps
 - the second route (`d8631ba`) routes the whole block globally: 92 gcells over, all in the
   connection managers' 20 x 23 um window, where the patch packs its cells, and its detailed
-  route had 10,418 violations after iteration 3 (release 1.1: 48). Next: spread the new cells
-  with a density target before the global route, drive the new cones from the state registers
+  route had 10,418 violations after iteration 3 (release 1.1: 48); it was stopped. A trial that
+  legalized the new cells with two empty sites on either side within 8 um still overflowed after
+  39 extra iterations and read setup 37 ps worse, and was not adopted. Next: place the patch's
+  cells over a wider region with a density target, drive the new cones from the state registers
   through buffers, and judge the global route at 0 overflow before a detailed route. Extraction,
   views, `make r12_signoff` and `signoff run --release` of a complete route have not run
 - `make r12_signoff` renews no record: release 1.2's figures differ from `runs/signoff.csv`
