@@ -6,45 +6,45 @@ Each row is one flow run. Setup slack is at SS with 5% derate and 30 ps uncertai
 Before the clock tree the clocks are ideal, so hold figures there are not meaningful. Area is the
 standard-cell area without taps and fill; macros add 20,273 um2.
 
-======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
-run     commit                      stage        WNS (ps)    TNS (ps)    hold      overflow   DRC    cells       area
-======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
-P1      RTL before ``005970d``      placement    -31.4       -2,388.9    -12.2     not run    n/a    66,772      9,256
-P2      ``6bbb025``                 placement    +12.1       0           not run   not run    n/a    69,517      9,326
-B1      P1's database, ``33adad9``  clock tree   -40.4       -3,150      +6.5      not run    n/a    76,024      10,050
-B1      P1's database, ``33adad9``  global rte   -45.9       -2,140      +12.5     0          n/a    76,581      10,099
-B1      P1's database, ``33adad9``  detail rte   not read    not read    not read  0          12     76,581      10,099
-P3      ``33adad9``                 placement    -1.2        -1.9        -10.8     not run    n/a    64,199      8,924
-P3      ``33adad9``                 clock tree   +0.1        0           +9.3      not run    n/a    see P3      see P3
-P4      ``79ea73c``                 placement    +16.5       0           -11.3     not run    n/a    64,581      8,951
-P4      ``79ea73c``                 clock tree   +0.4        0           +13.1     not run    n/a    not read    not read
-P4      ``79ea73c``                 global rte   +0.4        0           +13.1     0          n/a    73,558      not read
-P4      ``79ea73c``                 routed       +2.9        0           -1.9      0          0      73,558      9,710
-P4      P4's database, ``4d8448c``  ECO          +2.9        0           +0.6      0          n/a    73,558      not read
-P5      ``9d51b97``                 clock tree   -0.1        not read    +10.8     not run    n/a    not read    not read
-P6      ``0b947e4``                 global rte   +2.6        0           +14.8     0          n/a    73,817      not read
-P7      ``e036094``                 global rte   +0.07       0           +13.4     0          n/a    73,896      not read
-P8      ``42ec917``                 clock tree   -15.1       -15.1       -5.9      not run    n/a    not read    not read
-P8      ``42ec917``                 global rte   +0.07       0           +13.35    0          n/a    not read    not read
-P8      ``42ec917``                 routed       +11.6       0           +1.6      0          0      73,896      9,757
-P8      ``42ec917``                 ECO          +11.6       0           +1.6      0          n/a    73,896      9,757
-C1      P8's flow, clock pin moved  clock tree   +0.21       0           +9.75     not run    n/a    not read    not read
-C1      P8's flow, clock pin moved  global rte   +0.36       0           +8.38     0          n/a    not read    not read
-P9      ``dfc0589``                 clock tree   -1.19       -1.19       +4.60     not run    n/a    not read    not read
-P9      ``dfc0589``                 global rte   +0.20       0           +5.70     0          n/a    not read    not read
-P9      ``dfc0589``                 routed       -0.03       -0.03       +3.90     0          0      75,270      not read
-P9      ``62a1a53``                 ECO          +6.4        0           +5.2      0          0      75,270      9,873
-P10     ``f2bf34a``                 clock tree   -1.19       -1.19       +9.28     not run    n/a    not read    not read
-P10     ``f2bf34a``                 global rte   -6.11       -6.11       +13.73    0          n/a    not read    not read
-P10     ``f2bf34a``                 routed       -4.23       -30.02      -0.99     0          0      75,266      not read
-P10     ``f2bf34a``                 ECO          +3.0        0           +3.0      0          0      75,266      9,881
-R12     ``78a26f3`` on P10          placement    -84.8       not read    +10.1     not run    n/a    not read    not read
-R12     ``78a26f3`` on P10          routed       -151.7      -16,122.7   -10.1     not read   0      not read    not read
-R12     ``84bae93`` on P10          swaps        +2.1        0           -10.1     not read   0      not read    not read
-R12     ``d8631ba`` on P10          placement    -75.3       not read    +10.5     not run    n/a    not read    not read
-R12     ``d8631ba`` on P10          global rte   not read    not read    not read  92         n/a    not read    not read
-R12     ``d8631ba`` on P10          detail rte   not read    not read    not read  92         10,418 not read    not read
-======  ==========================  ===========  ==========  ==========  ========  =========  =====  ==========  ======
+======  ==========================  ===========  ==========  ==========  ========  =========  ======  ==========  ======
+run     commit                      stage        WNS (ps)    TNS (ps)    hold      overflow   DRC     cells       area
+======  ==========================  ===========  ==========  ==========  ========  =========  ======  ==========  ======
+P1      RTL before ``005970d``      placement    -31.4       -2,388.9    -12.2     not run    n/a     66,772      9,256
+P2      ``6bbb025``                 placement    +12.1       0           not run   not run    n/a     69,517      9,326
+B1      P1's database, ``33adad9``  clock tree   -40.4       -3,150      +6.5      not run    n/a     76,024      10,050
+B1      P1's database, ``33adad9``  global rte   -45.9       -2,140      +12.5     0          n/a     76,581      10,099
+B1      P1's database, ``33adad9``  detail rte   not read    not read    not read  0          12      76,581      10,099
+P3      ``33adad9``                 placement    -1.2        -1.9        -10.8     not run    n/a     64,199      8,924
+P3      ``33adad9``                 clock tree   +0.1        0           +9.3      not run    n/a     see P3      see P3
+P4      ``79ea73c``                 placement    +16.5       0           -11.3     not run    n/a     64,581      8,951
+P4      ``79ea73c``                 clock tree   +0.4        0           +13.1     not run    n/a     not read    not read
+P4      ``79ea73c``                 global rte   +0.4        0           +13.1     0          n/a     73,558      not read
+P4      ``79ea73c``                 routed       +2.9        0           -1.9      0          0       73,558      9,710
+P4      P4's database, ``4d8448c``  ECO          +2.9        0           +0.6      0          n/a     73,558      not read
+P5      ``9d51b97``                 clock tree   -0.1        not read    +10.8     not run    n/a     not read    not read
+P6      ``0b947e4``                 global rte   +2.6        0           +14.8     0          n/a     73,817      not read
+P7      ``e036094``                 global rte   +0.07       0           +13.4     0          n/a     73,896      not read
+P8      ``42ec917``                 clock tree   -15.1       -15.1       -5.9      not run    n/a     not read    not read
+P8      ``42ec917``                 global rte   +0.07       0           +13.35    0          n/a     not read    not read
+P8      ``42ec917``                 routed       +11.6       0           +1.6      0          0       73,896      9,757
+P8      ``42ec917``                 ECO          +11.6       0           +1.6      0          n/a     73,896      9,757
+C1      P8's flow, clock pin moved  clock tree   +0.21       0           +9.75     not run    n/a     not read    not read
+C1      P8's flow, clock pin moved  global rte   +0.36       0           +8.38     0          n/a     not read    not read
+P9      ``dfc0589``                 clock tree   -1.19       -1.19       +4.60     not run    n/a     not read    not read
+P9      ``dfc0589``                 global rte   +0.20       0           +5.70     0          n/a     not read    not read
+P9      ``dfc0589``                 routed       -0.03       -0.03       +3.90     0          0       75,270      not read
+P9      ``62a1a53``                 ECO          +6.4        0           +5.2      0          0       75,270      9,873
+P10     ``f2bf34a``                 clock tree   -1.19       -1.19       +9.28     not run    n/a     not read    not read
+P10     ``f2bf34a``                 global rte   -6.11       -6.11       +13.73    0          n/a     not read    not read
+P10     ``f2bf34a``                 routed       -4.23       -30.02      -0.99     0          0       75,266      not read
+P10     ``f2bf34a``                 ECO          +3.0        0           +3.0      0          0       75,266      9,881
+R12     ``78a26f3`` on P10          placement    -84.8       not read    +10.1     not run    n/a     not read    not read
+R12     ``78a26f3`` on P10          routed       -151.7      -16,122.7   -10.1     not read   0       not read    not read
+R12     ``84bae93`` on P10          swaps        +2.1        0           -10.1     not read   0       not read    not read
+R12     ``d8631ba`` on P10          placement    -75.3       not read    +10.5     not run    n/a     not read    not read
+R12     ``d8631ba`` on P10          global rte   not read    not read    not read  92         n/a     not read    not read
+R12     ``d8631ba`` on P10          detail rte   not read    not read    not read  92         10,418  not read    not read
+======  ==========================  ===========  ==========  ==========  ========  =========  ======  ==========  ======
 
 The cell count of P4 at global route includes the tap cells. The clock tree row of P8 is read
 after the stage's repair and before its detailed placement, with placement parasitics; global
