@@ -189,6 +189,16 @@ and -75.3 ps packed), and the global router was still removing overflow after it
 iterations and 9 more of a second round, when it was stopped. Spreading the cells within a few
 microns of the hot spot neither clears it nor keeps the timing, so the trial was not adopted.
 
+A second trial removed all fill and placed the new cells by global placement at a density
+target of 0.6, every start cell locked (``global_placement -incremental -density 0.6
+-routability_driven``; the placer reported every cell placed and ran in full). Setup after the
+repairs read -75.0 ps, as packed, but the global router was again still removing overflow after
+30 extra iterations and 8 of a second round, when it was stopped. So the overflow does not come
+from the new cells' local density alone. The global route's wire length (788,081 um, 20% over
+P10's, far more than the patch's own nets can add) points at long nets: inputs that the patch
+retapped to a net of the same signal in another connection manager (such as ``net23699``, from
+``g_phy[3]`` to ``g_phy[0]``) cross the hot spot. Neither trial is in the committed stage.
+
 Not done
 ========
 
@@ -202,10 +212,10 @@ Not done
 
 Next steps, from what the runs above showed:
 
-- Move logic out of the hot spot rather than spread it inside: place the patch's cells with a
-  density target over a wider region (for example by incremental global placement of the new
-  cells alone, every start cell fixed), trading wire for routability, and judge the global
-  route (overflow 0, as in P10) before a detailed route. Padding within 8 um did not serve.
+- Find the long nets first: compare each net's global route length with P10's, and limit the
+  patch's retapping to nets of the same connection manager (or buffer the far taps), then judge
+  the global route (overflow 0, as in P10) before a detailed route. Padding within 8 um and a
+  global placement of the new cells at density 0.6 did not clear the overflow.
 - Keep the start nets' load: drive the new cones from the state registers through one buffer
   per tapped net, which also spares most of the 537 threshold voltage swaps of start cells.
 - Keep the full global route of ``4b67707``: the incremental route cannot see changes made

@@ -155,9 +155,12 @@ Open:
   connection managers' 20 x 23 um window, where the patch packs its cells, and its detailed
   route had 10,418 violations after iteration 3 (release 1.1: 48); it was stopped. A trial that
   legalized the new cells with two empty sites on either side within 8 um still overflowed after
-  39 extra iterations and read setup 37 ps worse, and was not adopted. Next: place the patch's
-  cells over a wider region with a density target, drive the new cones from the state registers
-  through buffers, and judge the global route at 0 overflow before a detailed route. Extraction,
+  39 extra iterations and read setup 37 ps worse; a second that placed the new cells by global
+  placement at density 0.6 kept setup (-75.0 ps) and still overflowed after 38. Neither was
+  adopted. The global route's wire length is 20% over P10's, which points at long nets from
+  inputs retapped across connection managers. Next: find those nets, keep retaps within a
+  connection manager, drive the new cones from the state registers through buffers, and judge
+  the global route at 0 overflow before a detailed route. Extraction,
   views, `make r12_signoff` and `signoff run --release` of a complete route have not run
 - `make r12_signoff` renews no record: release 1.2's figures differ from `runs/signoff.csv`
   (P10's), so its `record` check fails until a complete run is recorded with `--record`
