@@ -195,9 +195,9 @@ target of 0.6, every start cell locked (``global_placement -incremental -density
 repairs read -75.0 ps, as packed, but the global router was again still removing overflow after
 30 extra iterations and 8 of a second round, when it was stopped. So the overflow does not come
 from the new cells' local density alone. The global route's wire length (788,081 um, 20% over
-P10's, far more than the patch's own nets can add) points at long nets: inputs that the patch
-retapped to a net of the same signal in another connection manager (such as ``net23699``, from
-``g_phy[3]`` to ``g_phy[0]``) cross the hot spot. Neither trial is in the committed stage.
+P10's, far more than the patch's own nets can add) points at long nets. One suspect, not yet
+measured, is inputs that the patch retapped to a net of the same signal in another connection
+manager, which would cross the hot spot. Neither trial is in the committed stage.
 
 Not done
 ========

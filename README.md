@@ -157,8 +157,8 @@ Open:
   legalized the new cells with two empty sites on either side within 8 um still overflowed after
   39 extra iterations and read setup 37 ps worse; a second that placed the new cells by global
   placement at density 0.6 kept setup (-75.0 ps) and still overflowed after 38. Neither was
-  adopted. The global route's wire length is 20% over P10's, which points at long nets from
-  inputs retapped across connection managers. Next: find those nets, keep retaps within a
+  adopted. The global route's wire length is 20% over P10's, which points at long nets; inputs
+  retapped across connection managers are a suspect, not yet measured. Next: find those nets, keep retaps within a
   connection manager, drive the new cones from the state registers through buffers, and judge
   the global route at 0 overflow before a detailed route. Extraction,
   views, `make r12_signoff` and `signoff run --release` of a complete route have not run
