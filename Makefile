@@ -7,8 +7,6 @@ KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 include flow/flow.mk
-include flow/release11.mk
-include flow/release12.mk
 
 .PHONY: all lint docs reset_x function mutants coverage early model ci clean power_sources signoff picture views cases
 

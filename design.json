@@ -76,7 +76,8 @@
       "+test=arbiter",
       "+test=reject",
       "+test=backoff",
-      "+test=close"
+      "+test=close",
+      "+test=response"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,6 +10,10 @@ module conn_mgr #(
   input  logic        init_busy,
   input  logic [15:0] inact_time,
   input  logic [19:0] max_connect,
+  input  logic [3:0]  rsp_time,
+  input  logic        rsp_tick,
+  output logic        rsp_timeout,
+  input  logic        rsp_timeout_clear,
 
   input  logic [7:0]  event_data,
 
@@ -179,6 +183,25 @@ module conn_mgr #(
     end
   end
 
+  // Response timer
+  logic       waiting;
+  logic [3:0] rsp_count;
+  logic       rsp_end;
+  logic       timed_out;
+
+  assign waiting = (state == OPEN_WAIT) | (state == CLOSE_WAIT) | (state == CANCEL_WAIT);
+  assign rsp_end = waiting & rsp_tick & (rsp_count == 4'd1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rsp_count <= 4'd1;
+    end else if (!waiting) begin
+      rsp_count <= (rsp_time == 4'd0) ? 4'd1 : rsp_time;
+    end else if (rsp_tick) begin
+      rsp_count <= rsp_count - 4'd1;
+    end
+  end
+
   // Control flags
   logic       need_cancel;
   logic       orphan;
@@ -204,6 +227,7 @@ module conn_mgr #(
   // Next state
   always_comb begin
     state_next = state;
+    timed_out = 1'b0;
     case (state)
       RESET_WAIT: begin
         if (!init_busy) begin
@@ -220,6 +244,9 @@ module conn_mgr #(
           state_next = CANCEL;
         end else if (event_closed) begin
           state_next = IDLE;
+        end else if (rsp_end) begin
+          state_next = CANCEL;
+          timed_out = 1'b1;
         end
       end
       IDLE: begin
@@ -261,6 +288,9 @@ module conn_mgr #(
           state_next = RELEASE;
         end else if (event_reject) begin
           state_next = FLUSH;
+        end else if (rsp_end) begin
+          state_next = RELEASE;
+          timed_out = 1'b1;
         end
       end
       CONNECTED: begin
@@ -280,6 +310,9 @@ module conn_mgr #(
       CLOSE_WAIT: begin
         if (link_reset | event_ended) begin
           state_next = RELEASE;
+        end else if (rsp_end) begin
+          state_next = RELEASE;
+          timed_out = 1'b1;
         end
       end
       FLUSH: begin
@@ -314,6 +347,7 @@ module conn_mgr #(
       dispatch_status <= 5'd0;
       kind <= 2'd0;
       last_hold <= 1'b0;
+      rsp_timeout <= 1'b0;
     end else begin
       state <= state_next;
       dispatch_enable <= (state_next == CONNECTED) | (state_next == FLUSH);
@@ -322,7 +356,7 @@ module conn_mgr #(
       // An OPEN that ends unanswered can still be accepted once the link is up again, so it also owes a CANCEL.
       if (link_reset) begin
         need_cancel <= 1'b1;
-      end else if ((state == OPEN_WAIT) & event_ended) begin
+      end else if ((state == OPEN_WAIT) & (event_ended | timed_out)) begin
         need_cancel <= 1'b1;
       end else if ((state == CANCEL) & cmd_ack) begin
         need_cancel <= 1'b0;
@@ -374,6 +408,13 @@ module conn_mgr #(
         kind <= reject_pathway ? 2'd2 : 2'd1;
       end else if ((state != RELEASE) & (state_next == RELEASE)) begin
         kind <= 2'd0;
+      end
+
+      // Keep a flag that meets its clearing write
+      if (timed_out) begin
+        rsp_timeout <= 1'b1;
+      end else if (rsp_timeout_clear) begin
+        rsp_timeout <= 1'b0;
       end
 
       if (accept_load) begin
@@ -443,6 +484,7 @@ module conn_mgr #(
       a_link_reset_ends_connection: assert (!(link_reset & (state_next == CONNECTED)));
       a_single_update: assert (!((state == STATE_REQ) & (mark_pending | clear_pending)));
       a_orphan_outside_release: assert (!(orphan & (state == RELEASE)));
+      a_timer_loaded: assert (!(waiting & (rsp_count == 4'd0)));
     end
   end
 

@@ -477,6 +477,10 @@ module conn_sched #(
   logic [3:0]  retry_backoff;
   logic [3:0]  pathway_backoff;
   logic [15:0] awt_step;
+  logic [3:0]  rsp_time;
+  logic        rsp_tick;
+  logic [15:0] rsp_timeout;
+  logic [15:0] rsp_timeout_clear;
   logic        init_busy;
 
   assign init_busy = state_init_busy | queue_init_busy;
@@ -524,6 +528,10 @@ module conn_sched #(
       .init_busy              (init_busy),
       .inact_time             (inact_time),
       .max_connect            (max_connect),
+      .rsp_time               (rsp_time),
+      .rsp_tick               (rsp_tick),
+      .rsp_timeout            (rsp_timeout[p]),
+      .rsp_timeout_clear      (rsp_timeout_clear[p]),
       .event_data             (core_event),
       .grant_valid            (grant_valid),
       .grant_phy              (grant_phy),
@@ -708,6 +716,10 @@ module conn_sched #(
     .retry_backoff    (retry_backoff),
     .pathway_backoff  (pathway_backoff),
     .awt_step         (awt_step),
+    .rsp_time         (rsp_time),
+    .rsp_tick         (rsp_tick),
+    .rsp_timeout      (rsp_timeout),
+    .rsp_timeout_clear(rsp_timeout_clear),
     .reg_state_req    (reg_state_req),
     .reg_state_write  (reg_state_write),
     .reg_state_target (reg_state_target),

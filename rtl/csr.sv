@@ -24,6 +24,10 @@ module csr (
   output logic [3:0]        retry_backoff,
   output logic [3:0]        pathway_backoff,
   output logic [15:0]       awt_step,
+  output logic [3:0]        rsp_time,
+  output logic              rsp_tick,
+  input  logic [15:0]       rsp_timeout,
+  output logic [15:0]       rsp_timeout_clear,
 
   output logic              reg_state_req,
   output logic              reg_state_write,
@@ -134,6 +138,7 @@ module csr (
   logic [31:0] local_rdata;
   logic        rdata_enable;
   logic        rdata_core_clk;
+  logic        rsp_unit;
 
   assign local_space = hold_addr[15:12] == 4'h0;
   assign state_space = hold_addr[15:12] == 4'h1;
@@ -155,6 +160,8 @@ module csr (
           4'h3: local_rdata = {16'd0, inact_time};
           4'h4: local_rdata = {12'd0, max_connect};
           4'h5: local_rdata = {8'd0, awt_step, pathway_backoff, retry_backoff};
+          4'h6: local_rdata = {27'd0, rsp_unit, rsp_time};
+          4'h7: local_rdata = {16'd0, rsp_timeout};
           default: local_rdata = 32'd0;
         endcase
       end
@@ -229,6 +236,8 @@ module csr (
   // Configuration registers
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
+      rsp_time <= 4'd10;
+      rsp_unit <= 1'b0;
       inact_time <= 16'd256;
       max_connect <= 20'd65536;
       retry_backoff <= 4'd1;
@@ -246,6 +255,25 @@ module csr (
         pathway_backoff <= hold_wdata[7:4];
         awt_step <= hold_wdata[23:8];
       end
+      if (hold_addr[15:0] == 16'h0006) begin
+        rsp_time <= hold_wdata[3:0];
+        rsp_unit <= hold_wdata[4];
+      end
+    end
+  end
+
+  assign rsp_timeout_clear = (local_write & (hold_addr[15:0] == 16'h0007)) ? hold_wdata[15:0] : 16'd0;
+
+  // Response time units for every phy
+  logic [16:0] prescale;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      prescale <= 17'd0;
+      rsp_tick <= 1'b0;
+    end else begin
+      prescale <= prescale + 17'd1;
+      rsp_tick <= rsp_unit ? (&prescale[6:0]) : (&prescale);
     end
   end
 

@@ -47,6 +47,7 @@ package link_model_pkg;
     bit status_after_cancel = 1;
     int dead[int];
     bit held[int];
+    bit always_accept[int];
     int reject_all_kind = -1;
     bit [3:0] gang = 4'b0000;
     bit [3:0] gang_kind = 4'd0;
@@ -55,6 +56,7 @@ package link_model_pkg;
     bit [3:0] gang_waiting = 4'b0000;
     longint gang_due[4];
     bit [3:0] close_at_accept = 4'b0000;
+    bit [PHYS-1:0] silent = '0;
 
     // Word clock, raised only for an overrun
     real period = PERIOD;
@@ -116,6 +118,10 @@ package link_model_pkg;
       if (!$onehot(data[125:110]))
         return;
       p = $clog2(data[125:110]);
+
+      // Leave every command of a silent phy without an answer
+      if (silent[p])
+        return;
       case (opcode)
         2'b01: begin
           opens_seen++;
@@ -153,6 +159,8 @@ package link_model_pkg;
       t = target[p];
       if (dead.exists(t))
         return {4'h2, 4'(dead[t])};
+      if (always_accept.exists(t))
+        return 8'h10;
       if (reject_all_kind >= 0)
         return {4'h2, 4'(reject_all_kind)};
       roll = $urandom_range(99, 0);

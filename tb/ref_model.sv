@@ -37,6 +37,8 @@ package conn_sched_ref_pkg;
   localparam bit [15:0] REG_INACT_TIME = 16'h0003;
   localparam bit [15:0] REG_MAX_CONNECT = 16'h0004;
   localparam bit [15:0] REG_BACKOFF = 16'h0005;
+  localparam bit [15:0] REG_RSP_TIME = 16'h0006;
+  localparam bit [15:0] REG_RSP_TIMEOUT = 16'h0007;
   localparam bit [15:0] REG_PHY_STATUS = 16'h0010;
   localparam bit [15:0] REG_TSTATE = 16'h1000;
   localparam bit [15:0] REG_SAS = 16'h2000;
@@ -49,6 +51,13 @@ package conn_sched_ref_pkg;
   localparam int GRACE_FRAMES = 4;
   localparam int LINK_RESET_SEEN = 24;
   localparam int STATE_UPDATE_WINDOW = 32;
+
+  // Response time: the end of a wait may lie two cycles either side of its unit boundaries. A CANCEL sent
+  // again must reach the bus within RECANCEL_LATE cycles of the latest end. A register read samples up to
+  // READ_WINDOW cycles before its acknowledge.
+  localparam int RSP_MARGIN = 2;
+  localparam int RECANCEL_LATE = 24;
+  localparam int READ_WINDOW = 200;
 
   function automatic bit retry_class(bit [3:0] kind);
     return kind == REJ_RETRY || kind == REJ_STP_BUSY || kind == REJ_OPEN_TIMEOUT;
@@ -125,6 +134,8 @@ package conn_sched_ref_pkg;
     bit [15:0] inact_time;
     bit [19:0] max_connect;
     bit [23:0] backoff_word;
+    bit [4:0] rsp_time;
+    bit [15:0] timeout_flags;
 
     // Phy view
     phy_state_e state[PHYS];
@@ -154,6 +165,12 @@ package conn_sched_ref_pkg;
     longint close_check_due[PHYS];
     longint link_reset_effect;
     bit link_reset_pending;
+    longint wait_start[PHYS];
+    longint wait_early[PHYS];
+    longint wait_late[PHYS];
+    longint flag_cycle[PHYS];
+    bit recancel_due[PHYS];
+    longint recancel_deadline[PHYS];
 
     // Statistics
     int opens;
@@ -164,6 +181,7 @@ package conn_sched_ref_pkg;
     int cancels;
     int owed_cancels;
     int close_reason[6];
+    int timeouts[3];
 
     delivery_t deliveries[$];
 
@@ -196,6 +214,8 @@ package conn_sched_ref_pkg;
       owed_cancels = 0;
       for (int i = 0; i < 6; i++)
         close_reason[i] = 0;
+      for (int i = 0; i < 3; i++)
+        timeouts[i] = 0;
       core_reset(0);
       errors = 0;
     endfunction
@@ -229,7 +249,11 @@ package conn_sched_ref_pkg;
       inact_time = 16'd256;
       max_connect = 20'd65536;
       backoff_word = 24'h004021;
+      rsp_time = 5'h0A;
+      timeout_flags = '0;
       for (int p = 0; p < PHYS; p++) begin
+        recancel_due[p] = 0;
+        flag_cycle[p] = -1000;
         state[p] = PHY_NEED_CANCEL;
         target[p] = -1;
         ready[p] = 0;
@@ -294,6 +318,7 @@ package conn_sched_ref_pkg;
         ready_lost[p] = now;
         cancel_seen[p] = 0;
         cancel_owed[p] = 0;
+        recancel_due[p] = 0;
       end
     endfunction
 
@@ -315,6 +340,49 @@ package conn_sched_ref_pkg;
         link_end_cycle[p] = now;
       link_end_pending[p] = 0;
       state[p] = PHY_IDLE;
+    endfunction
+
+    // Response time of a wait that begins now
+    function void start_wait(int p);
+      longint units;
+      longint unit;
+      units = rsp_time[3:0] == 4'd0 ? 1 : rsp_time[3:0];
+      unit = rsp_time[4] ? 128 : 131072;
+      wait_start[p] = now;
+      wait_early[p] = now + (units - 1) * unit - RSP_MARGIN;
+      wait_late[p] = now + units * unit + RSP_MARGIN;
+    endfunction
+
+    function bit waiting(int p);
+      return state[p] == PHY_OPEN_PENDING || state[p] == PHY_CLOSING || state[p] == PHY_CANCEL_WAIT;
+    endfunction
+
+    // End a wait at the response time
+    function void time_out(int p);
+      if (now < wait_early[p])
+        fail($sformatf("phy %0d ended its wait in state %s %0d cycles after its command, before the response time (%0d cycles at the earliest)",
+                       p, state[p].name(), now - wait_start[p], wait_early[p] - wait_start[p]));
+      timeout_flags[p] = 1;
+      flag_cycle[p] = now;
+      case (state[p])
+        PHY_OPEN_PENDING: begin
+          timeouts[0]++;
+          end_connection(p);
+          cancel_owed[p] = 1;
+        end
+        PHY_CLOSING: begin
+          timeouts[1]++;
+          end_connection(p);
+        end
+        PHY_CANCEL_WAIT: begin
+          timeouts[2]++;
+          state[p] = PHY_NEED_CANCEL;
+          cancel_seen[p] = 0;
+          recancel_due[p] = 1;
+          recancel_deadline[p] = wait_late[p] + RECANCEL_LATE;
+        end
+        default: ;
+      endcase
     endfunction
 
     // Holding test
@@ -462,6 +530,13 @@ package conn_sched_ref_pkg;
         CMD_OPEN: begin
           t = data[107:97];
           opens++;
+
+          // Take an OPEN after the earliest end of a wait as the sign that the wait has ended
+          if (state[p] == PHY_CLOSING && now >= wait_early[p])
+            time_out(p);
+          for (int q = 0; q < PHYS; q++)
+            if (q != p && holds(q, t) && state[q] != PHY_OPEN && now >= wait_early[q])
+              time_out(q);
           if (state[p] != PHY_IDLE)
             fail($sformatf("OPEN for target %0d on phy %0d in state %s", t, p, state[p].name()));
           if (!ready[p] && now - ready_lost[p] > 16)
@@ -502,6 +577,7 @@ package conn_sched_ref_pkg;
             close_unjustified(p);
           end
           state[p] = PHY_OPEN_PENDING;
+          start_wait(p);
           target[p] = t;
           close_after_seen[p] = 0;
           conn_frames[p] = 0;
@@ -526,6 +602,7 @@ package conn_sched_ref_pkg;
               close_check_due[p] = now + 64;
             end
             state[p] = PHY_CLOSING;
+            start_wait(p);
             grace[p] = close_after_seen[p] ? 0 : GRACE_FRAMES;
             grace_target[p] = target[p];
           end else if (link_end_pending[p] || (state[p] == PHY_IDLE && now - link_end_cycle[p] <= 8)) begin
@@ -538,16 +615,24 @@ package conn_sched_ref_pkg;
           cancels++;
           if (data[107:0] != '0)
             fail($sformatf("CANCEL on phy %0d has nonzero fields %h", p, data[107:0]));
+          if (state[p] == PHY_CANCEL_WAIT && now >= wait_early[p])
+            time_out(p);
+          if (state[p] == PHY_OPEN_PENDING && ready[p] && now >= wait_early[p])
+            time_out(p);
           if (state[p] == PHY_NEED_CANCEL && !cancel_seen[p]) begin
             state[p] = PHY_CANCEL_WAIT;
+            start_wait(p);
             cancel_seen[p] = 1;
+            recancel_due[p] = 0;
           end else if (state[p] == PHY_IDLE && cancel_owed[p]) begin
             state[p] = PHY_CANCEL_WAIT;
+            start_wait(p);
             cancel_owed[p] = 0;
             owed_cancels++;
           end else if (state[p] == PHY_OPEN_PENDING && !ready[p] && now - ready_lost[p] <= 16) begin
             // Take the OPEN as abandoned, since it crossed PHY_STATUS down on its way to the bus
             state[p] = PHY_CANCEL_WAIT;
+            start_wait(p);
             owed_cancels++;
           end else begin
             fail($sformatf("CANCEL on phy %0d in state %s, neither once after a reset nor after an OPEN without an answer",
@@ -754,6 +839,17 @@ package conn_sched_ref_pkg;
         void'(deliveries.pop_front());
       end
 
+      // End every wait that has passed its response time, and check that a CANCEL follows a CANCEL wait
+      for (int p = 0; p < PHYS; p++) begin
+        if (waiting(p) && now > wait_late[p])
+          time_out(p);
+        if (recancel_due[p] && now > recancel_deadline[p]) begin
+          recancel_due[p] = 0;
+          fail($sformatf("no CANCEL again on phy %0d within %0d cycles of the latest end of its CANCEL wait", p,
+                         RECANCEL_LATE));
+        end
+      end
+
       // Check that every close condition is acted on
       for (int p = 0; p < PHYS; p++) begin
         if (close_check_pending[p] && now >= close_check_due[p]) begin
@@ -786,6 +882,10 @@ package conn_sched_ref_pkg;
         max_connect = data[19:0];
       else if (address == REG_BACKOFF)
         backoff_word = data[23:0];
+      else if (address == REG_RSP_TIME)
+        rsp_time = data[4:0];
+      else if (address == REG_RSP_TIMEOUT)
+        timeout_flags &= ~data[15:0];
       else if (address[15:12] == 4'h1 && !address[0]) begin
         t = address[11:1];
         awt[t] = data[15:0];
@@ -814,6 +914,7 @@ package conn_sched_ref_pkg;
       int t;
       bit [31:0] expected;
       bit [15:0] flags;
+      bit [15:0] unsure;
       if (address == REG_ID) begin
         if (data != ID_VALUE)
           fail($sformatf("ID reads %h", data));
@@ -845,6 +946,17 @@ package conn_sched_ref_pkg;
       end else if (address == REG_BACKOFF) begin
         if (data != {8'b0, backoff_word})
           fail($sformatf("BACKOFF reads %h, expected %h", data, backoff_word));
+      end else if (address == REG_RSP_TIME) begin
+        if (data != {27'b0, rsp_time})
+          fail($sformatf("RSP_TIME reads %h, expected %h", data, rsp_time));
+      end else if (address == REG_RSP_TIMEOUT) begin
+        // Leave out a flag that may have changed while the read was in flight
+        unsure = '0;
+        for (int p = 0; p < PHYS; p++)
+          if ((waiting(p) && now >= wait_early[p]) || now - flag_cycle[p] < READ_WINDOW)
+            unsure[p] = 1;
+        if (data[31:16] != 0 || ((data[15:0] ^ timeout_flags) & ~unsure) != 0)
+          fail($sformatf("RSP_TIMEOUT reads %h, expected %h (bits %b may differ)", data, timeout_flags, unsure));
       end else if (address[15:4] == 12'h001) begin
         if (data[31:16] != 0)
           fail($sformatf("PHY_STATUS[%0d] reads %h", address[3:0], data));
@@ -929,6 +1041,8 @@ package conn_sched_ref_pkg;
                opens, accepts, rejects, closes, link_closes, cancels, owed_cancels);
       $display("model: close reasons: empty %0d, close after %0d, inactivity %0d, maximum time %0d",
                close_reason[0], close_reason[1], close_reason[2], close_reason[3]);
+      $display("model: waits ended at the response time: OPEN %0d, CLOSE %0d, CANCEL %0d", timeouts[0], timeouts[1],
+               timeouts[2]);
     endfunction
 
   endclass
