@@ -165,7 +165,9 @@ kind      OPEN_REJECT                    class    outcome
                                                   5'h1F
 ========  =============================  =======  ============================================
 
-The wait time saturates at 0x7FFF and the pathway blocked count at 255. An event
+A retry-class reject sets the wait time to the smaller of its sum with the AWT step
+and 0x7FFF, so a written value above 0x7FFF falls to 0x7FFF. The pathway blocked
+count saturates at 255. An event
 reaches the connection manager at the third ``core_clk`` edge after the ``link_clk``
 edge that samples it, plus at most one cycle of phase. Each phy's events pass through
 a FIFO of four entries. While both domains are out of reset no event is lost, even
@@ -190,8 +192,8 @@ waits for an answer ends after the response time set in RSP_TIME if no answer co
 wait (state code)               end at the response time
 ==============================  ==========================================================
 OPEN sent (7)                   The attempt ends as on BREAK: the frames are requeued,
-                                the target is eligible again at once, and the phy sends
-                                CANCEL before its next OPEN.
+                                the target is eligible again at once, and the phy owes
+                                CANCEL (Events).
 CLOSE sent (10)                 The connection ends as on BREAK: the frames left are
                                 requeued and the target is eligible again at once.
 CANCEL sent (2)                 The phy sends CANCEL again.
@@ -211,7 +213,9 @@ response time: ``link_cmd_valid`` stays high until the link layer takes the comm
 The response time is n units of U ``core_clk`` cycles, with n and U from RSP_TIME. The
 units are counted by one free-running prescaler for all phys, from the end of the core
 reset, so a wait ends at the n-th unit boundary after it began: between (n - 1) x U and
-n x U cycles after the phy's command left the command fan-in, give or take two cycles.
+n x U cycles after the command fan-in took the phy's command, give or take two cycles.
+The fan-in takes a command at least two cycles before ``link_cmd_valid`` shows it, and
+earlier while other commands or a SAS register access hold it.
 At the reset value (n = 10, U = 131,072) that is 1.43 to 1.59 ms at 825 MHz, above
 the link layer's own OPEN and CLOSE timeouts of 1 ms each in SAS, so that a link layer
 within the protocol always answers first. The short unit of 128 cycles serves tests.
@@ -249,8 +253,8 @@ ignored and acknowledged. Unlisted bits read 0.
    * - 0x0003
      - INACT_TIME
      - RW
-     - [15:0] core cycles without a dispatched frame or ACTIVITY before an open
-       connection closes, reset 256
+     - [15:0] core cycles without a frame transfer on the dispatch bus or an
+       ACTIVITY event before an open connection closes, reset 256
    * - 0x0004
      - MAX_CONNECT
      - RW
@@ -275,7 +279,8 @@ ignored and acknowledged. Unlisted bits read 0.
    * - 0x0010 + p
      - PHY_STATUS[p]
      - RO
-     - [0] holds a target. [11:1] that target. [15:12] connection state code.
+     - [0] holds a target. [11:1] the target of the phy's last grant. [15:12]
+       connection state code.
    * - 0x1000 + 2t
      - TSTATE_A[t]
      - RW
@@ -302,9 +307,9 @@ them before the first OPEN to a target.
 A write to TSTATE_A replaces its four fields and keeps the backoff fields. A write to
 SAS_LO or SAS_HI keeps the other half. The next OPEN to the target uses the written
 values. Writing failed = 1 makes the next grant of the target return its frames with
-5'h1F, and writing failed = 0 restores the target. A new INACT_TIME or MAX_CONNECT
-applies from the cycle after the write to every connection, compared with the time
-that has already passed. A new BACKOFF applies to backoffs entered after the write. A
+5'h1F, and writing failed = 0 restores the target. A new INACT_TIME applies from the
+next OPEN_ACCEPT, frame transfer or ACTIVITY of a connection, and a new MAX_CONNECT
+from the next OPEN_ACCEPT. A new BACKOFF applies to backoffs entered after the write. A
 new response time n in RSP_TIME applies to waits that begin after the write, and a new
 unit U from the next unit boundary to every wait.
 
@@ -316,7 +321,10 @@ The register port is a four-phase handshake on ``reg_clk``:
 3. You drop ``csr_req``.
 4. The block drops ``csr_ack``. You must not raise ``csr_req`` again before then.
 
-The block does not acknowledge while the core domain is in reset or initializing.
+The block does not acknowledge while the core domain is in reset or initializing,
+except for an access that the core carried out before the reset: its acknowledge can
+rise up to four ``reg_clk`` cycles (80 ns) after ``core_rst_n`` falls, and the reset
+undoes its write.
 Without contention an access takes about five ``reg_clk`` cycles from ``csr_req``
 to ``csr_ack``.
 
@@ -343,6 +351,9 @@ CLOSE sent, waiting for CLOSED or BREAK                         10
 returning the frames of a failed target                         11
 releasing the target                                            12
 ==============================================================  ====
+
+While the link domain is in reset, a phy shows state 1 once any release or return of a
+failed target has ended.
 
 Connections
 ===========
@@ -376,15 +387,16 @@ An open connection closes on the first of these conditions.
 a. The queue is empty after a frame is dispatched, unless that frame had hold set.
 b. A frame with close after has been dispatched. No other frame follows it on the
    same connection.
-c. INACT_TIME cycles have passed since the later of OPEN_ACCEPT, the phy's last
-   dispatched frame and its last ACTIVITY event.
+c. INACT_TIME cycles have passed since the later of OPEN_ACCEPT, the transfer of the
+   phy's last frame on the dispatch bus and its last ACTIVITY event.
 d. MAX_CONNECT cycles have passed since OPEN_ACCEPT.
 e. CLOSED or BREAK arrives. The connection ends at once and no CLOSE is sent.
 f. PHY_STATUS down arrives. It acts as BREAK and clears the phy's ready flag.
 
 For a to d the phy stops dispatching, sends CLOSE after its last frame with status 0
 has left the dispatch bus, and waits for CLOSED or BREAK, or for the end of the response time, which ends the
-connection as BREAK does (Link events). Frames that were already
+connection as BREAK does (Link events). A close once decided stands, whatever the hold
+bit of a frame that still leaves on the connection. Frames that were already
 read for the dispatch bus when the connection ended still leave with status 0. Event
 times count from the cycle in which the event leaves its crossing FIFO.
 
@@ -400,25 +412,29 @@ Events
 
 An event that the phy's state does not expect is ignored.
 
-===========  ==============================  ========================================
-event        taken while                     effect
-===========  ==============================  ========================================
-OPEN_ACCEPT  OPEN sent, no answer yet        connection open
-OPEN_REJECT  OPEN sent, no answer yet        outcome of its kind
-CLOSED       OPEN sent, CLOSE sent,          attempt or connection ended, or CANCEL
-             connection open, or CANCEL      done
+===========  ================================  ========================================
+event        taken while                       effect
+===========  ================================  ========================================
+OPEN_ACCEPT  OPEN sent, no answer yet          connection open
+OPEN_REJECT  OPEN sent, no answer yet          outcome of its kind
+CLOSED       OPEN sent, connection open or     attempt or connection ended, or CANCEL
+             CLOSE requested (8, 9), CLOSE     done
+             sent, or CANCEL sent
+BREAK        OPEN sent, connection open or     attempt or connection ended
+             CLOSE requested (8, 9), or CLOSE
              sent
-BREAK        OPEN sent, connection open, or  attempt or connection ended
-             CLOSE sent
-ACTIVITY     connection open                 inactivity time restarts
-PHY_STATUS   every state                     ready flag set or cleared, and down acts
-                                             as BREAK where BREAK is taken
-===========  ==============================  ========================================
+ACTIVITY     connection open                   inactivity time restarts
+PHY_STATUS   every state                       ready flag set or cleared, and down acts
+                                               as BREAK where BREAK is taken
+===========  ================================  ========================================
 
 For example ACTIVITY with no connection open and OPEN_ACCEPT while the phy waits for
-the CLOSED of a CANCEL are ignored. An OPEN attempt that ends without an answer
-(CLOSED, BREAK or PHY_STATUS down) requeues the target's frames, and the phy sends
-CANCEL before its next OPEN. A return of frames for a failed target runs to its end
+the CLOSED of a CANCEL are ignored. In state 9 the connection ends at once and no CLOSE
+is sent, unless the command fan-in took it in that cycle. Down in states 4 to 6
+releases the grant without an OPEN. If the OPEN has left in that cycle, the phy sends
+CANCEL before its next OPEN. An OPEN attempt that ends without an answer (CLOSED,
+BREAK or PHY_STATUS down) requeues the target's frames, and the phy sends CANCEL as
+soon as it has released the target, and takes no grant before it. A return of frames for a failed target runs to its end
 whatever events arrive.
 
 An answer that comes after its wait has ended at the response time meets the phy in
@@ -551,8 +567,9 @@ from the cycle in which its domain's synchronized reset is asserted.
 After any reset the phy ready flags are 0 until a PHY_STATUS ready event. A request
 that you make in the first cycle after a reset ends is held by its handshake and taken
 once the logic is out of reset, and for the core once the initialization has ended. A
-register access that meets a core reset is carried out after the initialization and
-then acknowledged, so a write may take effect both before and after the reset.
+register access that meets a core reset is either carried out before it, acknowledged
+within 80 ns of the fall and undone by the reset, or carried out after the
+initialization and acknowledged then.
 Events that the link side samples before its domain has left reset, up to three
 ``link_clk`` edges after ``link_rst_n`` rises, are dropped.
 
