@@ -28,6 +28,7 @@ package link_model_pkg;
     // Per-phy state
     link_state_e state[PHYS];
     int target[PHYS];
+    int connection[PHYS];
     longint answer_due[PHYS];
     bit up[PHYS];
     pending_t pending[PHYS][$];
@@ -66,6 +67,7 @@ package link_model_pkg;
 
     // Statistics
     int opens_seen;
+    int opens_ignored;
     int accepts_sent;
     int rejects_sent;
     int gang_rounds;
@@ -73,12 +75,14 @@ package link_model_pkg;
     function new();
       cycle = 0;
       opens_seen = 0;
+      opens_ignored = 0;
       accepts_sent = 0;
       rejects_sent = 0;
       gang_rounds = 0;
       for (int p = 0; p < PHYS; p++) begin
         state[p] = LINK_IDLE;
         target[p] = -1;
+        connection[p] = -1;
         up[p] = 0;
         answer_due[p] = 0;
       end
@@ -99,6 +103,7 @@ package link_model_pkg;
     function void clear_phy(int p);
       state[p] = LINK_IDLE;
       target[p] = -1;
+      connection[p] = -1;
       pending[p].delete();
     endfunction
 
@@ -123,15 +128,16 @@ package link_model_pkg;
       if (silent[p])
         return;
       case (opcode)
+        // Ignore an OPEN on a link that is down, and one that meets an OPEN still pending
         2'b01: begin
           opens_seen++;
+          if (!up[p] || state[p] == LINK_OPEN_PENDING) begin
+            opens_ignored++;
+            return;
+          end
           state[p] = LINK_OPEN_PENDING;
           target[p] = data[107:97];
           answer_due[p] = cycle + delay();
-          if (!up[p]) begin
-            state[p] = LINK_IDLE;
-            push(p, 8'h40, 1);
-          end
         end
         2'b10: begin
           if (state[p] == LINK_OPEN) begin
@@ -178,6 +184,7 @@ package link_model_pkg;
     function void answer(int p, bit [7:0] code);
       if (code[7:4] == 4'h1) begin
         state[p] = LINK_OPEN;
+        connection[p] = target[p];
         accepts_sent++;
         if (close_at_accept[p / 4]) begin
           push(p, code, 0);
