@@ -52,6 +52,15 @@ package conn_sched_ref_pkg;
   localparam int LINK_RESET_SEEN = 24;
   localparam int STATE_UPDATE_WINDOW = 32;
 
+  // PHY_STATUS down against a grant: an OPEN or a return of a failed target may still show this many cycles
+  // after the down is delivered, if the command fan-in or the dispatch contexts had taken it in that cycle. The
+  // OPEN takes four cycles from the fan-in to the bus. Two more are allowed because the delivery is judged from
+  // the sampling link edge, and a link clock moved against the core clock was seen to deliver up to two late.
+  // A phy that owes a CANCEL must send it within CANCEL_LATE cycles, the release and a crowded fan-in included.
+  localparam int OPEN_CROSSING = 6;
+  localparam int RETURN_CROSSING = 6;
+  localparam int CANCEL_LATE = 64;
+
   // Response time: the end of a wait may lie two cycles either side of its unit boundaries. A CANCEL sent
   // again must reach the bus within RECANCEL_LATE cycles of the latest end. A register read samples up to
   // READ_WINDOW cycles before its acknowledge.
@@ -161,6 +170,7 @@ package conn_sched_ref_pkg;
     bit [3:0] flush_kind[PHYS];
     bit cancel_seen[PHYS];
     bit cancel_owed[PHYS];
+    longint cancel_owed_cycle[PHYS];
     bit close_check_pending[PHYS];
     longint close_check_due[PHYS];
     longint link_reset_effect;
@@ -342,6 +352,12 @@ package conn_sched_ref_pkg;
       state[p] = PHY_IDLE;
     endfunction
 
+    // Note a CANCEL that the phy must send before its next OPEN
+    function void owe_cancel(int p);
+      cancel_owed[p] = 1;
+      cancel_owed_cycle[p] = now;
+    endfunction
+
     // Response time of a wait that begins now
     function void start_wait(int p);
       longint units;
@@ -368,7 +384,7 @@ package conn_sched_ref_pkg;
         PHY_OPEN_PENDING: begin
           timeouts[0]++;
           end_connection(p);
-          cancel_owed[p] = 1;
+          owe_cancel(p);
         end
         PHY_CLOSING: begin
           timeouts[1]++;
@@ -486,8 +502,16 @@ package conn_sched_ref_pkg;
         failed[t] = 1;
         failed_known[t] = 1;
         // Judge the port mask on the first frame of a return only, since the head frame's mask picks the port
-        if (return_target[p] != t && !mask[p / 4])
-          fail($sformatf("failed target %0d returned on phy %0d, outside its port mask %b", t, p, mask));
+        if (return_target[p] != t) begin
+          if (!mask[p / 4])
+            fail($sformatf("failed target %0d returned on phy %0d, outside its port mask %b", t, p, mask));
+          if (!ready[p] && now - ready_lost[p] > RETURN_CROSSING)
+            fail($sformatf("return of failed target %0d began on phy %0d %0d cycles after PHY_STATUS down reached it: a grant whose phy is no longer ready when its target-state read returns is released",
+                           t, p, now - ready_lost[p]));
+          if (cancel_owed[p])
+            fail($sformatf("return of failed target %0d began on phy %0d, which owes a CANCEL: a phy takes no grant before the CANCEL that it owes",
+                           t, p));
+        end
         return_target[p] = t;
         if (state[p] == PHY_OPEN_PENDING || state[p] == PHY_OPEN || state[p] == PHY_CLOSING)
           fail($sformatf("failed target %0d returned on phy %0d, which has a connection to target %0d",
@@ -539,8 +563,9 @@ package conn_sched_ref_pkg;
               time_out(q);
           if (state[p] != PHY_IDLE)
             fail($sformatf("OPEN for target %0d on phy %0d in state %s", t, p, state[p].name()));
-          if (!ready[p] && now - ready_lost[p] > 16)
-            fail($sformatf("OPEN for target %0d on phy %0d, which is not ready", t, p));
+          if (!ready[p] && now - ready_lost[p] > OPEN_CROSSING)
+            fail($sformatf("OPEN for target %0d on phy %0d %0d cycles after it lost its ready flag: a grant whose phy is no longer ready when its target-state read returns is released without an OPEN",
+                           t, p, now - ready_lost[p]));
           if (cancel_owed[p]) begin
             fail($sformatf("OPEN for target %0d on phy %0d before the CANCEL for its OPEN that ended without an answer",
                            t, p));
@@ -589,6 +614,13 @@ package conn_sched_ref_pkg;
               grace[q] = 0;
           target_opened[t]++;
           last_open_cycle[t] = now;
+          return_target[p] = -1;
+
+          // Take an OPEN that left as PHY_STATUS down arrived as ended without an answer
+          if (!ready[p] && now - ready_lost[p] <= OPEN_CROSSING) begin
+            end_connection(p);
+            owe_cancel(p);
+          end
         end
         CMD_CLOSE: begin
           closes++;
@@ -613,6 +645,7 @@ package conn_sched_ref_pkg;
         end
         CMD_CANCEL: begin
           cancels++;
+          return_target[p] = -1;
           if (data[107:0] != '0)
             fail($sformatf("CANCEL on phy %0d has nonzero fields %h", p, data[107:0]));
           if (state[p] == PHY_CANCEL_WAIT && now >= wait_early[p])
@@ -628,11 +661,6 @@ package conn_sched_ref_pkg;
             state[p] = PHY_CANCEL_WAIT;
             start_wait(p);
             cancel_owed[p] = 0;
-            owed_cancels++;
-          end else if (state[p] == PHY_OPEN_PENDING && !ready[p] && now - ready_lost[p] <= 16) begin
-            // Take the OPEN as abandoned, since it crossed PHY_STATUS down on its way to the bus
-            state[p] = PHY_CANCEL_WAIT;
-            start_wait(p);
             owed_cancels++;
           end else begin
             fail($sformatf("CANCEL on phy %0d in state %s, neither once after a reset nor after an OPEN without an answer",
@@ -780,7 +808,7 @@ package conn_sched_ref_pkg;
             state[p] = PHY_IDLE;
           end else if (state[p] == PHY_OPEN_PENDING) begin
             end_connection(p);
-            cancel_owed[p] = 1;
+            owe_cancel(p);
           end
         end
         EVT_BREAK: begin
@@ -791,7 +819,7 @@ package conn_sched_ref_pkg;
             end_connection(p);
           end else if (state[p] == PHY_OPEN_PENDING) begin
             end_connection(p);
-            cancel_owed[p] = 1;
+            owe_cancel(p);
           end
         end
         EVT_ACTIVITY: begin
@@ -804,11 +832,12 @@ package conn_sched_ref_pkg;
         EVT_PHY_STATUS: begin
           if (code[0]) begin
             ready[p] = 1;
+            return_target[p] = -1;
           end else begin
             ready[p] = 0;
             ready_lost[p] = now;
             if (state[p] == PHY_OPEN_PENDING)
-              cancel_owed[p] = 1;
+              owe_cancel(p);
             if (state[p] == PHY_OPEN || state[p] == PHY_CLOSING || state[p] == PHY_OPEN_PENDING) begin
               if (state[p] == PHY_OPEN)
                 link_closes++;
@@ -843,6 +872,9 @@ package conn_sched_ref_pkg;
       for (int p = 0; p < PHYS; p++) begin
         if (waiting(p) && now > wait_late[p])
           time_out(p);
+        if (cancel_owed[p] && !link_reset_pending && now - cancel_owed_cycle[p] == CANCEL_LATE)
+          fail($sformatf("phy %0d has not sent the CANCEL that it owes %0d cycles after its OPEN for target %0d ended without an answer: the phy sends CANCEL as soon as it has released the target",
+                         p, CANCEL_LATE, target[p]));
         if (recancel_due[p] && now > recancel_deadline[p]) begin
           recancel_due[p] = 0;
           fail($sformatf("no CANCEL again on phy %0d within %0d cycles of the latest end of its CANCEL wait", p,
