@@ -77,7 +77,8 @@
       "+test=reject",
       "+test=backoff",
       "+test=close",
-      "+test=response"
+      "+test=response",
+      "+test=races"
     ]
   },
   "spec": "doc/spec.rst",

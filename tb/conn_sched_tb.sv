@@ -38,13 +38,17 @@ module conn_sched_tb;
   end
 
   // Take the link clock period from the link model, which raises it only to overrun an event FIFO
+  // A run can stretch one low phase by link_stretch to move the link clock against the core clock.
+  real link_stretch = 0.0;
+
   initial begin
     #1.777;
     forever begin
       link_clk = 1'b1;
       #(link.period / 2.0);
       link_clk = 1'b0;
-      #(link.period / 2.0);
+      #(link.period / 2.0 + link_stretch);
+      link_stretch = 0.0;
     end
   end
 
@@ -185,6 +189,19 @@ module conn_sched_tb;
   int own_targets[4][$];
   longint own_short[4][$];
 
+  // Descriptor transfers, dispatched frames and event deliveries seen by the race run
+  longint last_accept_cycle = 0;
+  typedef struct {
+    longint cycle;
+    int target;
+    int phy;
+    bit [4:0] status;
+    bit [63:0] descriptor;
+  } frame_out_t;
+  bit log_dispatch = 1'b0;
+  frame_out_t dispatch_log[$];
+  longint down_delivery[PHYS];
+
   // Commands of each phy, as they leave on the bus
   typedef struct {
     longint cycle;
@@ -282,6 +299,7 @@ module conn_sched_tb;
           error("descriptor accepted during core reset");
       end else begin
         model.accept(desc_in_data, core_cycle);
+        last_accept_cycle = core_cycle;
       end
     end
 
@@ -303,10 +321,17 @@ module conn_sched_tb;
       end
       if (disp_data[83:79] == 5'b0)
         phy_sent[p]++;
+
+      // Check a sent frame against the target of the link layer's connection, named by the OPEN's tag
+      if (disp_data[83:79] == 5'b0 && link.connection[p] >= 0 && link.connection[p] != t)
+        error($sformatf("frame of target %0d sent on phy %0d over the connection that the link layer opened for target %0d",
+                        t, p, link.connection[p]));
       if (p == trace_phy)
         $display("[%0d] trace: phy %0d frame %h of target %0d status %h", core_cycle, p, disp_data[63:0], t,
                  disp_data[83:79]);
       model.dispatch(disp_data, core_cycle);
+      if (log_dispatch)
+        dispatch_log.push_back('{core_cycle, t, p, disp_data[83:79], disp_data[63:0]});
     end
 
     // Command bus
@@ -378,6 +403,8 @@ module conn_sched_tb;
         if (p == trace_phy)
           $display("[%0d] trace: event %h on phy %0d, delivered at %0d", core_cycle, code, p, core_cycle + 3);
         model.sample_event(p, code, core_cycle);
+        if (code[7:4] == 4'h6 && !code[0])
+          down_delivery[p] = core_cycle + 3;
         if (code == 8'h10)
           a2d_start[p] = core_cycle + 3;
         if (record_rejects && code[7:4] == 4'h2)
@@ -3324,6 +3351,471 @@ module conn_sched_tb;
     check_rest("after the response times");
   endtask
 
+  // Run 12: returns of failed targets, and PHY_STATUS down against a grant
+  // An OPEN shows on the bus nine cycles after its grant reaches the phy and four after the command fan-in
+  // takes it, counted from the cycle in which an event delivered then leaves its FIFO.
+  localparam int GRANT_TO_OPEN = 9;
+  localparam int REQUEST_TO_OPEN = 4;
+  localparam int SWEEP_LOW = -2;
+  localparam int SWEEP_HIGH = 14;
+  localparam int CROWD_ROUNDS = 48;
+
+  int step_first_error = 0;
+  string step_title = "";
+  int open_offset[4];
+
+  task automatic step_begin(input string title);
+    step_title = title;
+    step_first_error = model.errors;
+    $display("[%0d] STEP %s", core_cycle, title);
+  endtask
+
+  task automatic step_end();
+    if (model.errors == step_first_error)
+      $display("[%0d] STEP %s: PASS", core_cycle, step_title);
+    else
+      $display("[%0d] STEP %s: FAIL, %0d errors", core_cycle, step_title, model.errors - step_first_error);
+  endtask
+
+  // Hand a frame to the input so that it is accepted in a given core cycle
+  task automatic offer_at(input int t, input longint cycle, input bit close_after = 1'b0, input bit hold = 1'b0);
+    while (core_cycle < cycle - 2)
+      @(negedge core_clk);
+    if (core_cycle != cycle - 2)
+      error($sformatf("frame for target %0d planned for cycle %0d is late at cycle %0d", t, cycle, core_cycle));
+    add_frame(t, close_after, hold);
+  endtask
+
+  function automatic int frames_out(int t);
+    int count;
+    count = 0;
+    foreach (dispatch_log[i])
+      if (dispatch_log[i].target == t)
+        count++;
+    return count;
+  endfunction
+
+  // Find the first command of a phy after a cycle, or -1
+  function automatic int next_command(int p, longint after);
+    foreach (command_log[p][i])
+      if (command_log[p][i].cycle > after)
+        return i;
+    return -1;
+  endfunction
+
+  // Bring the core back after a phy that stays stuck
+  task automatic recover_core(input bit [15:0] phys);
+    $display("[%0d] core reset to free the phys", core_cycle);
+    core_reset_assert();
+    #(RESET_MIN);
+    core_reset_release();
+    wait_init(6000);
+    wait_ready(phys, 3000);
+    configure(16'hFFFF, 20'd400, 24'h004011);
+    csr_write_reg(REG_RSP_TIME, 32'h0000_0012);
+  endtask
+
+  // Return five frames of a failed target on phy 0, the third with close after or with hold
+  task automatic return_five(input string what, input int t, input int kind, input bit hold);
+    bit [31:0] data;
+    bit [63:0] expected[$];
+    bit [4:0] status;
+    int index;
+    longint start;
+    status = kind < 0 ? 5'h1F : {1'b1, 4'(kind)};
+    target_mask[t] = 4'b0001;
+    if (kind >= 0)
+      link.dead[t] = kind;
+    dispatch_log.delete();
+    for (int i = 0; i < 5; i++) begin
+      add_frame(t, i == 2 && !hold, i == 2 && hold);
+      expected.push_back(source[$][63:0]);
+    end
+
+    // Wait for the return
+    start = core_cycle;
+    while (frames_out(t) < 5 && core_cycle - start < 1000)
+      @(posedge core_clk);
+    wait_core(100);
+    if (frames_out(t) < 5)
+      error($sformatf("%s: %0d of 5 frames of failed target %0d returned, the rest stay queued: a return runs to its end, close after ends a connection only",
+                      what, frames_out(t), t));
+    index = 0;
+    foreach (dispatch_log[i]) begin
+      if (dispatch_log[i].target != t)
+        continue;
+      if (dispatch_log[i].status != status || dispatch_log[i].phy != 0)
+        error($sformatf("%s: frame %0d of target %0d left phy %0d with status %h, expected phy 0 and status %h",
+                        what, index, t, dispatch_log[i].phy, dispatch_log[i].status, status));
+      if (index < 5 && dispatch_log[i].descriptor != expected[index])
+        error($sformatf("%s: frame %0d of target %0d is %h, expected %h in append order", what, index, t,
+                        dispatch_log[i].descriptor, expected[index]));
+      index++;
+    end
+
+    // Check that phy 0 is idle and that every descriptor is free
+    csr_read_reg(REG_PHY_STATUS, data);
+    if (data[15:12] != 4'd3 || data[0])
+      error($sformatf("%s: PHY_STATUS[0] reads state %0d, holding %0b target %0d, after the return: a phy is idle (state 3) once a return has ended",
+                      what, data[15:12], data[0], data[11:1]));
+    csr_read_reg(REG_FREE_COUNT, data);
+    if (data[10:0] != 11'(POOL_DEPTH))
+      error($sformatf("%s: FREE_COUNT reads %0d after the return, expected %0d", what, data[10:0], POOL_DEPTH));
+
+    // Check that a later frame of the target is returned as failed
+    if (model.outstanding == 0) begin
+      add_frame(t);
+      start = core_cycle;
+      while (frames_out(t) < 6 && core_cycle - start < 1000)
+        @(posedge core_clk);
+      if (frames_out(t) < 6 || dispatch_log[$].status != 5'h1F)
+        error($sformatf("%s: a later frame of failed target %0d was not returned with status 1F", what, t));
+      wait_core(50);
+    end
+    $display("[%0d] %s: %0d frames of target %0d returned, PHY_STATUS[0] state %0d, FREE_COUNT %0d", core_cycle, what,
+             frames_out(t), t, data[15:12], data[10:0]);
+    if (model.outstanding != 0 || !model.all_idle())
+      recover_core(16'h0001);
+  endtask
+
+  // Learn the cycles from the accept of a frame to its OPEN on phy 0, for each phase of the pick loop
+  task automatic calibrate_open(input int t);
+    longint accept;
+    longint seen;
+    int phy;
+    for (int r = 0; r < 4; r++) begin
+      wait_ready(16'h0001, 3000);
+      wait_core(20);
+      accept = core_cycle + 8;
+      accept += (r - accept % 4 + 4) % 4;
+      offer_at(t, accept);
+      await_open(t, accept - 1, 500, "grant timing", seen, phy);
+      if (last_accept_cycle != accept)
+        error($sformatf("calibration frame accepted in cycle %0d, planned for %0d", last_accept_cycle, accept));
+      open_offset[r] = int'(seen - last_accept_cycle);
+      wait_drained(2000, "grant timing");
+    end
+    $display("[%0d] cycles from accept to OPEN on phy 0 by pick phase: %0d %0d %0d %0d", core_cycle, open_offset[0],
+             open_offset[1], open_offset[2], open_offset[3]);
+  endtask
+
+  // Send PHY_STATUS down to phy 0 so that it leaves its FIFO delta cycles before the OPEN that the grant of a
+  // new frame would send, then bring the link up again. Return the delta reached and whether an OPEN left.
+  task automatic down_against_grant(input int t, input bit failed, input int delta, input bit parity,
+                                    output int reached, output bit opened);
+    longint edge_cycle;
+    longint accept;
+    longint down;
+    longint open;
+    longint cancel;
+    int later;
+    int edges;
+    bit found;
+    bit [31:0] data;
+    wait_ready(16'h0001, 3000);
+    wait_core(20);
+
+    // Find a link edge and an accept cycle in the pick phase that gives the delta
+    found = 1'b0;
+    while (!found) begin
+      @(posedge link_clk);
+      #0.05;
+      if (link_cycle % 2 != parity)
+        continue;
+      edge_cycle = core_cycle;
+      for (int j = 0; j < 4 && !found; j++)
+        for (int r = 0; r < 4 && !found; r++) begin
+          down = edge_cycle + 11 * j + 14;
+          accept = down + delta - open_offset[r];
+          if (accept % 4 == r && accept >= edge_cycle + 4) begin
+            found = 1'b1;
+            edges = 2 * j;
+          end
+        end
+    end
+    dispatch_log.delete();
+    fork
+      offer_at(t, accept);
+      begin
+        repeat (edges)
+          @(posedge link_clk);
+        #0.05;
+        link.inject(0, 8'h60);
+      end
+    join
+    wait_core(int'(down - core_cycle) + 60);
+    reached = int'(last_accept_cycle + open_offset[last_accept_cycle % 4] - down_delivery[0]);
+    open = command_after(0, CMD_OPEN, last_accept_cycle);
+    cancel = open >= 0 ? command_after(0, CMD_CANCEL, open) : -1;
+    opened = open >= 0;
+
+    // Check the outcome of the down at this delta
+    if (reached > REQUEST_TO_OPEN && open >= 0)
+      error($sformatf("OPEN for target %0d on phy 0 %0d cycles after PHY_STATUS down left its FIFO (delta %0d): a grant whose phy is no longer ready is released without an OPEN",
+                      t, open - down_delivery[0], reached));
+    if (reached > REQUEST_TO_OPEN && frames_out(t) > 0)
+      error($sformatf("target %0d returned on phy 0 after PHY_STATUS down left its FIFO at delta %0d: a grant whose phy is no longer ready is released",
+                      t, reached));
+    if (reached <= REQUEST_TO_OPEN && !failed && open >= 0) begin
+      later = next_command(0, open);
+      if (later < 0 || command_log[0][later].opcode != CMD_CANCEL)
+        error($sformatf("OPEN for target %0d left as PHY_STATUS down reached phy 0 (delta %0d), and no CANCEL follows it: the phy sends CANCEL as soon as it has released the target",
+                        t, reached));
+    end
+    if (model.queued(t) != (failed && reached <= REQUEST_TO_OPEN ? 0 : 1))
+      error($sformatf("target %0d has %0d frames queued %0d cycles after PHY_STATUS down at delta %0d", t,
+                      model.queued(t), core_cycle - down_delivery[0], reached));
+
+    // Bring the link up and let the frame go
+    $display("[%0d] down at delta %0d (planned %0d, link edge parity %0d): accept %0d, down %0d, then OPEN %0d, CANCEL %0d, return %0d",
+             core_cycle, reached, delta, parity, last_accept_cycle, down_delivery[0],
+             open >= 0 ? open - down_delivery[0] : -1, cancel >= 0 ? cancel - down_delivery[0] : -1,
+             dispatch_log.size() > 0 ? dispatch_log[0].cycle - down_delivery[0] : -1);
+    link.up[0] = 1'b1;
+    link.inject(0, 8'h61);
+    wait_drained(2000, "frame after the down");
+    csr_read_reg(REG_RSP_TIMEOUT, data);
+    if (data[0]) begin
+      error($sformatf("RSP_TIMEOUT[0] set after PHY_STATUS down at delta %0d: phy 0 waited for the answer to an OPEN that its link could not take",
+                      reached));
+      csr_write_reg(REG_RSP_TIMEOUT, 32'h1);
+    end
+  endtask
+
+  // Sweep the down over the grant of one target, cycle by cycle and on both link edge phases
+  task automatic sweep_grant(input string what, input int t, input bit failed);
+    int reached;
+    bit opened;
+    int between;
+    int at_grant;
+    int opens;
+    between = 0;
+    at_grant = 0;
+    opens = 0;
+    for (int delta = SWEEP_LOW; delta <= SWEEP_HIGH; delta++)
+      for (int parity = 0; parity < 2; parity++) begin
+        down_against_grant(t, failed, delta, 1'(parity), reached, opened);
+        if (reached > REQUEST_TO_OPEN && reached <= GRANT_TO_OPEN)
+          between++;
+        if (reached == GRANT_TO_OPEN)
+          at_grant++;
+        if (opened)
+          opens++;
+      end
+    $display("[%0d] %s: %0d points, %0d with the down between grant and OPEN request, %0d in the grant cycle, %0d OPEN",
+             core_cycle, what, 2 * (SWEEP_HIGH - SWEEP_LOW + 1), between, at_grant, opens);
+    if (at_grant == 0)
+      error($sformatf("%s: no sweep point put PHY_STATUS down in the cycle of the grant", what));
+  endtask
+
+  // Hold a connection on each of phys 0 to 14, answered at one link edge so that all close at MAX_CONNECT in one
+  // cycle, and open targets A and B on phy 15 meanwhile. PHY_STATUS down for phy 15 comes down_edges link
+  // cycles after the answers are sampled, later by shift ns, and up follows at the next link edge.
+  task automatic crowded_round(input int round, input int target_a, input int target_b, input int offer_after,
+                               input int down_edges, input real shift, output longint open_a, output longint down,
+                               output longint accepted, output int closes_before, output int closes_after);
+    longint start;
+    bit all;
+    int t;
+    int later;
+    for (int p = 0; p < 15; p++) begin
+      t = 1960 + p;
+      target_mask[t] = 4'(1 << (p / 4));
+      link.held[t] = 1'b1;
+      add_frame(t, 1'b0, 1'b1);
+    end
+    start = core_cycle;
+    do begin
+      @(posedge core_clk);
+      all = 1'b1;
+      for (int p = 0; p < 15; p++)
+        if (model.state[p] != PHY_OPEN_PENDING)
+          all = 1'b0;
+    end while (!all && core_cycle - start < 2000);
+    if (!all)
+      error($sformatf("round %0d: phys 0 to 14 do not all wait for an answer", round));
+
+    // Answer every OPEN at one edge
+    @(posedge link_clk);
+    #0.05;
+    for (int p = 0; p < 15; p++) begin
+      link.answer_now(p, 8'h10);
+      link.held.delete(1960 + p);
+    end
+    repeat (2)
+      @(posedge link_clk);
+    #0.05;
+    accepted = core_cycle + 3;
+    link_stretch = shift;
+    down = -1;
+    fork
+      begin
+        offer_at(target_a, accepted + offer_after);
+        offer_at(target_b, accepted + offer_after + 2);
+      end
+      if (down_edges > 0) begin
+        repeat (down_edges - 2)
+          @(posedge link_clk);
+        #0.05;
+        link.inject(15, 8'h60);
+        @(posedge link_clk);
+        #0.05;
+        link.inject(15, 8'h61);
+      end
+    join
+    wait_core(int'(accepted + 500 - core_cycle));
+    if (down_edges > 0)
+      down = down_delivery[15];
+    open_a = -1;
+    foreach (command_log[15][i])
+      if (command_log[15][i].cycle > accepted && command_log[15][i].opcode == CMD_OPEN
+          && command_log[15][i].target == target_a && open_a < 0)
+        open_a = command_log[15][i].cycle;
+    closes_before = 0;
+    closes_after = 0;
+    for (int p = 0; p < 15; p++)
+      foreach (command_log[p][i])
+        if (command_log[p][i].cycle > accepted && command_log[p][i].opcode == CMD_CLOSE) begin
+          if (command_log[p][i].cycle < open_a)
+            closes_before++;
+          else
+            closes_after++;
+        end
+
+    // Check that an OPEN that left as the down arrived is followed by CANCEL
+    if (down > 0 && open_a >= down && open_a - down <= OPEN_CROSSING) begin
+      later = next_command(15, open_a);
+      if (later < 0 || command_log[15][later].opcode != CMD_CANCEL)
+        error($sformatf("round %0d: OPEN for target %0d left phy 15 %0d cycles after PHY_STATUS down reached it, and its next command is %s for target %0d: the phy sends CANCEL before its next OPEN",
+                        round, target_a, open_a - down, later < 0 ? "none" : command_name(command_log[15][later].opcode),
+                        later < 0 ? -1 : command_log[15][later].target));
+    end
+    wait_drained(3000, $sformatf("round %0d", round));
+    wait_idle(2000);
+
+    // Put the link clock back on its phase against the core clock
+    if (shift > 0.0) begin
+      @(posedge link_clk);
+      #0.05;
+      link_stretch = 4.0 * LINK_PERIOD - shift;
+      repeat (2)
+        @(posedge link_clk);
+    end
+  endtask
+
+  task automatic test_races();
+    int t;
+    int reached;
+    int hits;
+    int released;
+    int crossed;
+    int down_edges;
+    int offsets[int];
+    longint open_a;
+    longint down;
+    longint accepted;
+    longint calibrated;
+    int offer_after;
+    int closes_before;
+    int closes_after;
+    real shift;
+    if (!$test$plusargs("max_errors"))
+      model.max_errors = 80;
+    startup(16'h0001);
+    configure(16'hFFFF, 20'd400, 24'h004011);
+    csr_write_reg(REG_RSP_TIME, 32'h0000_0012);
+    log_dispatch = 1'b1;
+
+    // Close after and hold in the return of a failed target
+    step_begin("close after in a return of a failed target");
+    write_target(1900, 64'h5000_0000_0000_1900, 16'h0, 8'h0, 4'h9, 1'b1);
+    write_target(1901, 64'h5000_0000_0000_1901, 16'h0, 8'h0, 4'h9, 1'b0);
+    write_target(1902, 64'h5000_0000_0000_1902, 16'h0, 8'h0, 4'h9, 1'b1);
+    return_five("failed bit, close after", 1900, -1, 1'b0);
+    return_five("OPEN_REJECT (WRONG DESTINATION), close after", 1901, 4, 1'b0);
+    return_five("failed bit, hold", 1902, -1, 1'b1);
+    step_end();
+
+    // PHY_STATUS down swept over the grant on phy 0, the only ready phy of port 0
+    step_begin("PHY_STATUS down against the grant");
+    write_target(1910, 64'h5000_0000_0000_1910, 16'h0, 8'h0, 4'h9, 1'b0);
+    write_target(1911, 64'h5000_0000_0000_1911, 16'h0, 8'h0, 4'h9, 1'b0);
+    target_mask[1910] = 4'b0001;
+    target_mask[1911] = 4'b0001;
+    calibrate_open(1910);
+    sweep_grant("down against the grant", 1910, 1'b0);
+    calibrate_open(1911);
+    csr_write_reg(REG_TSTATE + 16'(2 * 1911), 32'h1900_0000);
+    sweep_grant("down against the grant of a failed target", 1911, 1'b1);
+    step_end();
+
+    // PHY_STATUS down while phy 15 waits for the crowded command fan-in
+    step_begin("PHY_STATUS down while an OPEN waits for the command bus");
+    link.delay_min = 5;
+    link.delay_max = 5;
+    for (int p = 1; p < 15; p++)
+      link.up[p] = 1'b1;
+    phys_up(16'h7FFE);
+    wait_ready(16'h7FFF, 3000);
+    for (int i = 0; i < 15; i++)
+      write_target(1960 + i, 64'h5000_0000_0000_1960 + 64'(i), 16'h0, 8'h0, 4'h9, 1'b0);
+    write_target(1990, 64'h5000_0000_0000_1990, 16'h0, 8'h0, 4'h9, 1'b0);
+    write_target(1991, 64'h5000_0000_0000_1991, 16'h0, 8'h0, 4'h9, 1'b0);
+    target_mask[1990] = 4'b1000;
+    target_mask[1991] = 4'b1000;
+    link.up[15] = 1'b1;
+    phys_up(16'h8000);
+    wait_ready(16'hFFFF, 3000);
+    // Offer A later until its OPEN waits behind the CLOSE burst in the command fan-in
+    offer_after = 384;
+    do begin
+      crowded_round(0, 1990, 1991, offer_after, 0, 0.0, open_a, down, accepted, closes_before, closes_after);
+      $display("[%0d] target 1990 offered %0d cycles after the answers: OPEN at %0d, %0d CLOSE before it, %0d after",
+               core_cycle, offer_after, open_a - accepted, closes_before, closes_after);
+      offer_after += 2;
+    end while (closes_before < 8 && offer_after < 404);
+    offer_after -= 2;
+    if (closes_before < 8)
+      error("the OPEN for target 1990 never waited behind the CLOSE burst in the command fan-in");
+    calibrated = open_a - accepted;
+    down_edges = int'(real'(calibrated - 9) / 5.5 + 0.5);
+    $display("[%0d] crowded OPEN for target 1990 at %0d cycles after the answers, PHY_STATUS down %0d link cycles after them",
+             core_cycle, calibrated, down_edges);
+
+    // Sweep the down over two link cycles, with up at the next link edge
+    hits = 0;
+    released = 0;
+    crossed = 0;
+    for (int round = 1; round <= CROWD_ROUNDS; round++) begin
+      shift = 2.0 * LINK_PERIOD * real'(round - 1) / real'(CROWD_ROUNDS);
+      crowded_round(round, 1990, 1991, offer_after, down_edges, shift, open_a, down, accepted, closes_before,
+                    closes_after);
+      reached = open_a >= 0 ? int'(open_a - down) : 1000;
+      if (reached == REQUEST_TO_OPEN)
+        hits++;
+      if (reached > OPEN_CROSSING)
+        released++;
+      else
+        crossed++;
+      if (offsets.exists(reached))
+        offsets[reached]++;
+      else
+        offsets[reached] = 1;
+      $display("[%0d] round %0d: shift %0.3f ns, down %0d cycles after the answers, first OPEN for target 1990 %0d cycles after the down, %0d CLOSE before it",
+               core_cycle, round, shift, down - accepted, reached, closes_before);
+    end
+    foreach (offsets[o])
+      $display("  OPEN %0d cycles after the down: %0d rounds", o, offsets[o]);
+    $display("[%0d] %0d rounds: %0d with the down in the cycle in which the fan-in took the OPEN, %0d with the grant released, %0d with the OPEN out",
+             core_cycle, CROWD_ROUNDS, hits, released, crossed);
+    if (hits == 0)
+      error("no round put PHY_STATUS down in the cycle in which the command fan-in took the OPEN");
+    link.delay_min = 1;
+    link.delay_max = 3;
+    step_end();
+    check_rest("after the races");
+  endtask
+
   // Run selection and watchdog
   initial begin
     int limit_us;
@@ -3344,6 +3836,7 @@ module conn_sched_tb;
     for (int p = 0; p < PHYS; p++) begin
       a2d_start[p] = 0;
       phy_sent[p] = 0;
+      down_delivery[p] = -1;
     end
     limit_us = 150;
     void'($value$plusargs("limit_us=%d", limit_us));
@@ -3368,6 +3861,7 @@ module conn_sched_tb;
       "backoff": test_backoff();
       "close": test_close();
       "response": test_response();
+      "races": test_races();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     if (model.outstanding != 0 || source.size() != 0)
