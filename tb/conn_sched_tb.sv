@@ -201,6 +201,7 @@ module conn_sched_tb;
   bit log_dispatch = 1'b0;
   frame_out_t dispatch_log[$];
   longint down_delivery[PHYS];
+  longint up_delivery[PHYS];
 
   // Commands of each phy, as they leave on the bus
   typedef struct {
@@ -405,6 +406,8 @@ module conn_sched_tb;
         model.sample_event(p, code, core_cycle);
         if (code[7:4] == 4'h6 && !code[0])
           down_delivery[p] = core_cycle + 3;
+        if (code[7:4] == 4'h6 && code[0])
+          up_delivery[p] = core_cycle + 3;
         if (code == 8'h10)
           a2d_start[p] = core_cycle + 3;
         if (record_rejects && code[7:4] == 4'h2)
@@ -500,6 +503,7 @@ module conn_sched_tb;
     csr_wdata <= wdata;
     csr_out_low = model.outstanding;
     csr_out_high = model.outstanding;
+    model.sas_access = address[15:12] == 4'h2;
     done = 1'b0;
     rdata = '0;
     waited = 0;
@@ -520,6 +524,7 @@ module conn_sched_tb;
       end
     end
     csr_req <= 1'b0;
+    model.sas_access = 1'b0;
     csr_write <= 1'b0;
     csr_addr <= 16'($urandom);
     csr_wdata <= $urandom;
@@ -3613,8 +3618,10 @@ module conn_sched_tb;
   // cycles after the answers are sampled, later by shift ns, and up follows at the next link edge.
   task automatic crowded_round(input int round, input int target_a, input int target_b, input int offer_after,
                                input int down_edges, input real shift, output longint open_a, output longint down,
-                               output longint accepted, output int closes_before, output int closes_after);
+                               output longint accepted, output int closes_before, output int closes_after,
+                               output bit abandoned);
     longint start;
+    longint up;
     bit all;
     int t;
     int later;
@@ -3664,8 +3671,11 @@ module conn_sched_tb;
       end
     join
     wait_core(int'(accepted + 500 - core_cycle));
-    if (down_edges > 0)
+    abandoned = 1'b0;
+    if (down_edges > 0) begin
       down = down_delivery[15];
+      up = up_delivery[15];
+    end
     open_a = -1;
     foreach (command_log[15][i])
       if (command_log[15][i].cycle > accepted && command_log[15][i].opcode == CMD_OPEN
@@ -3682,12 +3692,15 @@ module conn_sched_tb;
             closes_after++;
         end
 
-    // Check that an OPEN that left as the down arrived is followed by CANCEL
-    if (down > 0 && open_a >= down && open_a - down <= OPEN_CROSSING) begin
+    // Check that an OPEN too early for a grant after the up is followed by CANCEL, since the fan-in took it no
+    // later than the down's cycle
+    if (down > 0 && open_a >= 0 && open_a < up + READY_TO_OPEN) begin
+      abandoned = 1'b1;
       later = next_command(15, open_a);
       if (later < 0 || command_log[15][later].opcode != CMD_CANCEL)
-        error($sformatf("round %0d: OPEN for target %0d left phy 15 %0d cycles after PHY_STATUS down reached it, and its next command is %s for target %0d: the phy sends CANCEL before its next OPEN",
-                        round, target_a, open_a - down, later < 0 ? "none" : command_name(command_log[15][later].opcode),
+        error($sformatf("round %0d: OPEN for target %0d left phy 15 %0d cycles after PHY_STATUS down reached it and %0d after up, too early for a new grant, and its next command is %s for target %0d: the phy sends CANCEL before its next OPEN",
+                        round, target_a, open_a - down, open_a - up,
+                        later < 0 ? "none" : command_name(command_log[15][later].opcode),
                         later < 0 ? -1 : command_log[15][later].target));
     end
     wait_drained(3000, $sformatf("round %0d", round));
@@ -3718,6 +3731,14 @@ module conn_sched_tb;
     int offer_after;
     int closes_before;
     int closes_after;
+    bit abandoned;
+    int down_at[$];
+    int open_at[$];
+    bit out[$];
+    int take;
+    int latest_release;
+    int first_open;
+    bit steady;
     real shift;
     if (!$test$plusargs("max_errors"))
       model.max_errors = 80;
@@ -3769,7 +3790,8 @@ module conn_sched_tb;
     // Offer A later until its OPEN waits behind the CLOSE burst in the command fan-in
     offer_after = 384;
     do begin
-      crowded_round(0, 1990, 1991, offer_after, 0, 0.0, open_a, down, accepted, closes_before, closes_after);
+      crowded_round(0, 1990, 1991, offer_after, 0, 0.0, open_a, down, accepted, closes_before, closes_after,
+                    abandoned);
       $display("[%0d] target 1990 offered %0d cycles after the answers: OPEN at %0d, %0d CLOSE before it, %0d after",
                core_cycle, offer_after, open_a - accepted, closes_before, closes_after);
       offer_after += 2;
@@ -3783,33 +3805,60 @@ module conn_sched_tb;
              core_cycle, calibrated, down_edges);
 
     // Sweep the down over two link cycles, with up at the next link edge
-    hits = 0;
     released = 0;
     crossed = 0;
     for (int round = 1; round <= CROWD_ROUNDS; round++) begin
       shift = 2.0 * LINK_PERIOD * real'(round - 1) / real'(CROWD_ROUNDS);
       crowded_round(round, 1990, 1991, offer_after, down_edges, shift, open_a, down, accepted, closes_before,
-                    closes_after);
-      reached = open_a >= 0 ? int'(open_a - down) : 1000;
-      if (reached == REQUEST_TO_OPEN)
-        hits++;
-      if (reached > OPEN_CROSSING)
-        released++;
-      else
+                    closes_after, abandoned);
+      reached = abandoned ? int'(open_a - down) : 1000;
+      down_at.push_back(int'(down - accepted));
+      open_at.push_back(abandoned ? int'(open_a - accepted) : -1);
+      out.push_back(abandoned);
+      if (abandoned)
         crossed++;
+      else
+        released++;
       if (offsets.exists(reached))
         offsets[reached]++;
       else
         offsets[reached] = 1;
-      $display("[%0d] round %0d: shift %0.3f ns, down %0d cycles after the answers, first OPEN for target 1990 %0d cycles after the down, %0d CLOSE before it",
+      $display("[%0d] round %0d: shift %0.3f ns, down %0d cycles after the answers, OPEN for target 1990 of the same grant %0d cycles after the down, %0d CLOSE before it",
                core_cycle, round, shift, down - accepted, reached, closes_before);
     end
     foreach (offsets[o])
       $display("  OPEN %0d cycles after the down: %0d rounds", o, offsets[o]);
-    $display("[%0d] %0d rounds: %0d with the down in the cycle in which the fan-in took the OPEN, %0d with the grant released, %0d with the OPEN out",
-             core_cycle, CROWD_ROUNDS, hits, released, crossed);
-    if (hits == 0)
-      error("no round put PHY_STATUS down in the cycle in which the command fan-in took the OPEN");
+
+    // Count the rounds whose down met the fan-in's take of the OPEN. The take is not visible at the ports, but
+    // it lies at the same cycle after the answers in every round if the OPEN does. A down before the take
+    // releases the grant, one in or after it lets the OPEN out, so the take is the earliest down that lets it
+    // out, provided that a down one cycle earlier released it.
+    take = 1 << 30;
+    latest_release = -(1 << 30);
+    first_open = -1;
+    steady = 1'b1;
+    foreach (out[i]) begin
+      if (out[i] && down_at[i] < take)
+        take = down_at[i];
+      if (!out[i] && down_at[i] > latest_release)
+        latest_release = down_at[i];
+      if (out[i] && first_open < 0)
+        first_open = open_at[i];
+      if (out[i] && open_at[i] != first_open)
+        steady = 1'b0;
+    end
+    hits = 0;
+    if (steady && crossed > 0 && released > 0 && latest_release == take - 1)
+      foreach (out[i])
+        if (out[i] && down_at[i] == take)
+          hits++;
+    $display("[%0d] %0d rounds: %0d with the grant released, latest down %0d cycles after the answers; %0d with the OPEN out, earliest down %0d; OPEN %s",
+             core_cycle, CROWD_ROUNDS, released, latest_release, crossed, take,
+             steady ? "at one cycle in every round" : "at different cycles");
+    $display("[%0d] %0d rounds with the down in the cycle in which the fan-in took the OPEN", core_cycle, hits);
+    if (hits < 2)
+      error($sformatf("%0d rounds put PHY_STATUS down in the cycle in which the command fan-in took the OPEN, fewer than two",
+                      hits));
     link.delay_min = 1;
     link.delay_max = 3;
     step_end();
@@ -3837,6 +3886,7 @@ module conn_sched_tb;
       a2d_start[p] = 0;
       phy_sent[p] = 0;
       down_delivery[p] = -1;
+      up_delivery[p] = -1;
     end
     limit_us = 150;
     void'($value$plusargs("limit_us=%d", limit_us));

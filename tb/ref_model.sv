@@ -52,12 +52,16 @@ package conn_sched_ref_pkg;
   localparam int LINK_RESET_SEEN = 24;
   localparam int STATE_UPDATE_WINDOW = 32;
 
-  // PHY_STATUS down against a grant: an OPEN or a return of a failed target may still show this many cycles
-  // after the down is delivered, if the command fan-in or the dispatch contexts had taken it in that cycle. The
-  // OPEN takes four cycles from the fan-in to the bus. Two more are allowed because the delivery is judged from
-  // the sampling link edge, and a link clock moved against the core clock was seen to deliver up to two late.
-  // A phy that owes a CANCEL must send it within CANCEL_LATE cycles, the release and a crowded fan-in included.
-  localparam int OPEN_CROSSING = 6;
+  // PHY_STATUS down against a grant. An OPEN that an idle command fan-in takes in the cycle of the down shows
+  // four cycles after the delivery that the model estimates from the sampling link edge, and one more is allowed
+  // for the cycle of phase in the crossing. Each cycle that other commands or a SAS register access held the
+  // fan-in may delay it by one more, up to FANIN_HOLD. A grant given after PHY_STATUS up shows its OPEN no
+  // earlier than READY_TO_OPEN cycles after the up, nine from the grant and one for the phase, so an OPEN
+  // earlier than that cannot be a new grant. A return of a failed target may begin up to RETURN_CROSSING cycles
+  // after the down. A phy that owes a CANCEL must send it within CANCEL_LATE cycles.
+  localparam int OPEN_CROSSING = 5;
+  localparam int FANIN_HOLD = 32;
+  localparam int READY_TO_OPEN = 9;
   localparam int RETURN_CROSSING = 6;
   localparam int CANCEL_LATE = 64;
 
@@ -171,6 +175,11 @@ package conn_sched_ref_pkg;
     bit cancel_seen[PHYS];
     bit cancel_owed[PHYS];
     longint cancel_owed_cycle[PHYS];
+    longint down_cycle[PHYS];
+    longint ready_gained[PHYS];
+    bit open_in_flight[PHYS];
+    bit open_doubt[PHYS];
+    bit doubt_reject[PHYS];
     bit close_check_pending[PHYS];
     longint close_check_due[PHYS];
     longint link_reset_effect;
@@ -190,10 +199,17 @@ package conn_sched_ref_pkg;
     int link_closes;
     int cancels;
     int owed_cancels;
+    int opens_abandoned;
+    int opens_doubtful;
+    int doubts_cancelled;
     int close_reason[6];
     int timeouts[3];
 
     delivery_t deliveries[$];
+
+    // Cycles in which the command fan-in was held by a command on the bus or by a SAS register access
+    longint held_cycles[$];
+    bit sas_access;
 
     function new();
       for (int t = 0; t < TARGETS; t++) begin
@@ -222,6 +238,10 @@ package conn_sched_ref_pkg;
       link_closes = 0;
       cancels = 0;
       owed_cancels = 0;
+      opens_abandoned = 0;
+      opens_doubtful = 0;
+      doubts_cancelled = 0;
+      sas_access = 0;
       for (int i = 0; i < 6; i++)
         close_reason[i] = 0;
       for (int i = 0; i < 3; i++)
@@ -276,6 +296,11 @@ package conn_sched_ref_pkg;
         flush_valid[p] = 0;
         cancel_seen[p] = 0;
         cancel_owed[p] = 0;
+        down_cycle[p] = -1000;
+        ready_gained[p] = -1000;
+        open_in_flight[p] = 0;
+        open_doubt[p] = 0;
+        doubt_reject[p] = 0;
         close_check_pending[p] = 0;
         link_end_cycle[p] = -100;
         activity_event_cycle[p] = -100;
@@ -288,6 +313,7 @@ package conn_sched_ref_pkg;
       link_reset_pending = 0;
       link_reset_effect = 0;
       deliveries.delete();
+      held_cycles.delete();
     endfunction
 
     // Mark a target state unknown
@@ -329,6 +355,8 @@ package conn_sched_ref_pkg;
         cancel_seen[p] = 0;
         cancel_owed[p] = 0;
         recancel_due[p] = 0;
+        open_in_flight[p] = 0;
+        open_doubt[p] = 0;
       end
     endfunction
 
@@ -356,6 +384,57 @@ package conn_sched_ref_pkg;
     function void owe_cancel(int p);
       cancel_owed[p] = 1;
       cancel_owed_cycle[p] = now;
+      open_doubt[p] = 0;
+    endfunction
+
+    // Note a cycle in which the command fan-in was held
+    function void note_held(longint cycle);
+      if (held_cycles.size() == 0 || held_cycles[$] != cycle)
+        held_cycles.push_back(cycle);
+      while (held_cycles.size() > 0 && held_cycles[0] < cycle - FANIN_HOLD - OPEN_CROSSING)
+        void'(held_cycles.pop_front());
+    endfunction
+
+    // Whether an OPEN that shows now can have been taken by the command fan-in in or before the cycle of the
+    // phy's last PHY_STATUS down. The fan-in keeps a command beyond its own latency only while other commands or
+    // a SAS register access hold it, so each cycle of a longer wait must show as held.
+    function bit open_before_down(int p);
+      int late;
+      int held;
+      if (!open_in_flight[p])
+        return 0;
+      late = int'(now - down_cycle[p]) - OPEN_CROSSING;
+      if (late <= 0)
+        return 1;
+      if (late > FANIN_HOLD)
+        return 0;
+      held = 0;
+      foreach (held_cycles[i])
+        if (held_cycles[i] >= now - late && held_cycles[i] < now)
+          held++;
+      return held >= late;
+    endfunction
+
+    // Take a doubtful OPEN as the one that PHY_STATUS down abandoned, once its CANCEL shows. The phy then ignored
+    // any answer to it, so undo what the model took from the answer.
+    function void take_as_abandoned(int p);
+      int t;
+      t = target[p];
+      if (t >= 0) begin
+        forget_state(t);
+        if (doubt_reject[p] && in_backoff[t]) begin
+          in_backoff[t] = 0;
+          backoff_count--;
+        end
+      end
+      flush_valid[p] = 0;
+      grace[p] = 0;
+      link_end_cycle[p] = now;
+      link_end_pending[p] = 0;
+      state[p] = PHY_IDLE;
+      owe_cancel(p);
+      doubt_reject[p] = 0;
+      doubts_cancelled++;
     endfunction
 
     // Response time of a wait that begins now
@@ -463,6 +542,9 @@ package conn_sched_ref_pkg;
       mask = head.data[78:75];
 
       // Check status against the phy's connection
+      if (open_doubt[p] && target[p] == t && ((status == 5'b00000 && state[p] == PHY_OPEN)
+                                              || (status[4] && status != 5'b11111 && flush_valid[p])))
+        open_doubt[p] = 0;
       if (status == 5'b00000) begin
         sent_count++;
         if (state[p] == PHY_OPEN && target[p] == t) begin
@@ -535,6 +617,8 @@ package conn_sched_ref_pkg;
       bit [15:0] select;
       int p;
       int t;
+      bit before_down;
+      bit fresh;
       frame_t head;
       now = cycle;
       opcode = data[109:108];
@@ -554,6 +638,13 @@ package conn_sched_ref_pkg;
         CMD_OPEN: begin
           t = data[107:97];
           opens++;
+          before_down = open_before_down(p);
+          fresh = ready[p] && now - ready_gained[p] >= READY_TO_OPEN;
+          open_in_flight[p] = 0;
+          if (open_doubt[p] && state[p] != PHY_IDLE)
+            fail($sformatf("OPEN for target %0d on phy %0d, whose OPEN for target %0d that PHY_STATUS down may have abandoned is neither answered nor followed by CANCEL: the phy sends CANCEL before its next OPEN",
+                           t, p, target[p]));
+          open_doubt[p] = 0;
 
           // Take an OPEN after the earliest end of a wait as the sign that the wait has ended
           if (state[p] == PHY_CLOSING && now >= wait_early[p])
@@ -563,8 +654,8 @@ package conn_sched_ref_pkg;
               time_out(q);
           if (state[p] != PHY_IDLE)
             fail($sformatf("OPEN for target %0d on phy %0d in state %s", t, p, state[p].name()));
-          if (!ready[p] && now - ready_lost[p] > OPEN_CROSSING)
-            fail($sformatf("OPEN for target %0d on phy %0d %0d cycles after it lost its ready flag: a grant whose phy is no longer ready when its target-state read returns is released without an OPEN",
+          if (!ready[p] && !before_down)
+            fail($sformatf("OPEN for target %0d on phy %0d %0d cycles after it lost its ready flag, too late for the command fan-in to have taken it before: a grant whose phy is no longer ready when its target-state read returns is released without an OPEN",
                            t, p, now - ready_lost[p]));
           if (cancel_owed[p]) begin
             fail($sformatf("OPEN for target %0d on phy %0d before the CANCEL for its OPEN that ended without an answer",
@@ -616,16 +707,23 @@ package conn_sched_ref_pkg;
           last_open_cycle[t] = now;
           return_target[p] = -1;
 
-          // Take an OPEN that left as PHY_STATUS down arrived as ended without an answer
-          if (!ready[p] && now - ready_lost[p] <= OPEN_CROSSING) begin
+          // Judge an OPEN that the fan-in can have taken before PHY_STATUS down arrived. Too early for a new grant
+          // after the up, it ended without an answer. Otherwise it may be either, and its CANCEL decides.
+          if (before_down && !fresh) begin
             end_connection(p);
             owe_cancel(p);
+            opens_abandoned++;
+          end else if (before_down) begin
+            open_doubt[p] = 1;
+            doubt_reject[p] = 0;
+            opens_doubtful++;
           end
         end
         CMD_CLOSE: begin
           closes++;
           if (data[107:0] != '0)
             fail($sformatf("CLOSE on phy %0d has nonzero fields %h", p, data[107:0]));
+          open_doubt[p] = 0;
           if (state[p] == PHY_OPEN && !link_end_pending[p]) begin
             if (close_reason_found(p)) begin
               count_close_reason(p);
@@ -648,6 +746,9 @@ package conn_sched_ref_pkg;
           return_target[p] = -1;
           if (data[107:0] != '0)
             fail($sformatf("CANCEL on phy %0d has nonzero fields %h", p, data[107:0]));
+          if (open_doubt[p] && (state[p] == PHY_OPEN_PENDING || state[p] == PHY_IDLE
+                                || (state[p] == PHY_OPEN && conn_frames[p] == 0)))
+            take_as_abandoned(p);
           if (state[p] == PHY_CANCEL_WAIT && now >= wait_early[p])
             time_out(p);
           if (state[p] == PHY_OPEN_PENDING && ready[p] && now >= wait_early[p])
@@ -669,6 +770,7 @@ package conn_sched_ref_pkg;
         end
         default: fail($sformatf("command %h with opcode 0", data));
       endcase
+      note_held(now);
     endfunction
 
     function void check_or_learn_open(int t, logic [127:0] data);
@@ -773,6 +875,7 @@ package conn_sched_ref_pkg;
         EVT_OPEN_REJECT: begin
           if (state[p] == PHY_OPEN_PENDING) begin
             rejects++;
+            doubt_reject[p] = open_doubt[p];
             state[p] = PHY_IDLE;
             state_update_cycle[t] = now;
             if (retry_class(kind) || pathway_class(kind)) begin
@@ -831,9 +934,16 @@ package conn_sched_ref_pkg;
         end
         EVT_PHY_STATUS: begin
           if (code[0]) begin
+            if (!ready[p])
+              ready_gained[p] = now;
             ready[p] = 1;
             return_target[p] = -1;
           end else begin
+            // A granted phy shows as idle until its OPEN leaves, so an OPEN may still be in the fan-in
+            if (ready[p] || !open_in_flight[p]) begin
+              down_cycle[p] = now;
+              open_in_flight[p] = state[p] == PHY_IDLE && !cancel_owed[p] && ready[p];
+            end
             ready[p] = 0;
             ready_lost[p] = now;
             if (state[p] == PHY_OPEN_PENDING)
@@ -861,6 +971,8 @@ package conn_sched_ref_pkg;
     function void tick(longint cycle);
       int t;
       now = cycle;
+      if (sas_access)
+        note_held(now);
       if (link_reset_pending && now >= link_reset_effect)
         link_reset_seen();
       while (deliveries.size() > 0 && deliveries[0].deliver <= now) begin
@@ -1071,6 +1183,8 @@ package conn_sched_ref_pkg;
                accepted_count, sent_count, unsent_count, discarded_count, outstanding);
       $display("model: %0d OPEN, %0d accepted, %0d rejected, %0d CLOSE, %0d closed by the link, %0d CANCEL, %0d of them after an OPEN without an answer",
                opens, accepts, rejects, closes, link_closes, cancels, owed_cancels);
+      $display("model: OPEN near PHY_STATUS down: %0d taken before it, %0d either way, %0d of these taken as abandoned at their CANCEL",
+               opens_abandoned, opens_doubtful, doubts_cancelled);
       $display("model: close reasons: empty %0d, close after %0d, inactivity %0d, maximum time %0d",
                close_reason[0], close_reason[1], close_reason[2], close_reason[3]);
       $display("model: waits ended at the response time: OPEN %0d, CLOSE %0d, CANCEL %0d", timeouts[0], timeouts[1],
