@@ -592,6 +592,10 @@ Revisions
        response time) and RSP_TIMEOUT (0x0007, a sticky flag per phy, cleared by
        writing 1). They stand at addresses that release 1.1 left unlisted, so that
        software of 1.1, which writes 0 to unlisted bits of the existing registers,
-       keeps the reset value of the response time. Ports, clocks, modes, throughput
-       and latency are unchanged. The block is changed by a functional ECO on the
-       routed database of release 1.1.
+       keeps the reset value of the response time. A return of a failed target's
+       frames runs past a frame with close after, where in release 1.1 it stopped
+       and left the phy holding the target for good. A PHY_STATUS down between the
+       grant and the OPEN releases the grant, with CANCEL owed if the OPEN left in
+       that cycle, where release 1.1 could send the OPEN to a link that was down or
+       leave a taken OPEN without CANCEL. Ports, clocks, modes, throughput and
+       latency are unchanged.

@@ -263,8 +263,9 @@ module conn_mgr #(
           state_next = STATE_WAIT;
         end
       end
+      // Release a grant whose phy went down before its target state returned
       STATE_WAIT: begin
-        if (abort) begin
+        if (abort | (response_hit & ~link_up)) begin
           state_next = RELEASE;
         end else if (response_hit & state_rsp_word[28]) begin
           state_next = FLUSH;
@@ -357,6 +358,8 @@ module conn_mgr #(
       if (link_reset) begin
         need_cancel <= 1'b1;
       end else if ((state == OPEN_WAIT) & (event_ended | timed_out)) begin
+        need_cancel <= 1'b1;
+      end else if ((state == OPEN_REQ) & cmd_ack & event_down) begin
         need_cancel <= 1'b1;
       end else if ((state == CANCEL) & cmd_ack) begin
         need_cancel <= 1'b0;

@@ -155,7 +155,8 @@ module dispatch #(
   logic [BANKS-1:0]       bank_read;
 
   assign issue_alternate = credit & any_found;
-  assign issue_chase = credit & ~any_found & next_present & dispatch_enable[read_phy_q] & ~stopped_q[read_phy_q] & ~read_flags_q[0];
+  assign issue_chase = credit & ~any_found & next_present & dispatch_enable[read_phy_q] & ~stopped_q[read_phy_q]
+                     & ~(read_flags_q[0] & (read_status_q == 5'd0));
   assign issue = issue_alternate | issue_chase;
   assign issue_phy = issue_alternate ? alternate_phy : read_phy_q;
   assign issue_index = issue_alternate ? context_index_q[alternate_phy] : next_index;
@@ -261,11 +262,12 @@ module dispatch #(
 
   assign desc_write_data = alloc_data;
 
-  // Stop a context after its close-after frame until the connection ends
+  // Stop a connection after its close-after frame until it ends
+  // A return (nonzero status) ignores close after and runs until the context is empty.
   always_ff @(posedge clk) begin
     for (int q = 0; q < 16; q++) begin
       if (reset | ~dispatch_enable[q]) stopped_q[q] <= 1'b0;
-      else if (issue && issue_phy == 4'(q) && issue_sideband[7]) stopped_q[q] <= 1'b1;
+      else if (issue && issue_phy == 4'(q) && issue_sideband[7] && dispatch_status[q] == 5'd0) stopped_q[q] <= 1'b1;
     end
   end
 
