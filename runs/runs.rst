@@ -44,14 +44,20 @@ R12     ``84bae93`` on P10          swaps        +2.1        0           -10.1  
 R12     ``d8631ba`` on P10          placement    -75.3       not read    +10.5     not run    n/a     not read    not read
 R12     ``d8631ba`` on P10          global rte   not read    not read    not read  92         n/a     not read    not read
 R12     ``d8631ba`` on P10          detail rte   not read    not read    not read  92         10,418  not read    not read
+P11     ``bbf4f87``                 placement    +1.67       0           not read  not run    n/a     not read    not read
+P11     ``bbf4f87``                 clock tree   +0.76       0           -31.7     not run    n/a     74,797      not read
+P11     ``bbf4f87``                 global rte   -6.93       -6.93       +14.70    0          n/a     not read    not read
+P11     ``bbf4f87``                 routed       -10.10      -38.47      -5.08     0          0       75,568      not read
+P11     ``bbf4f87``                 ECO          +3.5        0           +1.8      0          0       75,568      9,936
 ======  ==========================  ===========  ==========  ==========  ========  =========  ======  ==========  ======
 
 The cell count of P4 at global route includes the tap cells. The clock tree row of P8 is read
 after the stage's repair and before its detailed placement, with placement parasitics; global
 routing repairs from there. P8's routed and ECO rows come from the sign-off run (setup at SS,
 hold at FF) and the flow's final report, which agree.
-P10's routed row is the ECO stage's reading of the extracted wires before its swaps, and its
-ECO row comes from the sign-off run.
+The routed rows of P10 and P11 are the ECO stage's reading of the extracted wires before its
+swaps, and their ECO rows come from the sign-off run. P11's clock tree hold is the one scan hop that
+the stage's repair left (RSZ-0064); global routing repaired it.
 
 Records
 =======
@@ -71,6 +77,8 @@ Records
 * P10: signed-off release build from a clean checkout, with the far-register clock leaves
 * R12: functional ECO of release 1.2 on P10's database: a first route with 2,795 nets left
   open, and a second route whose detailed route did not converge and was stopped
+* P11: release 1.2 built through the whole flow, every sign-off check met but the clock pin
+  slew at TT on two registers
 
 R12's placement rows read placement estimates after the repairs of the patch, for every net
 of the block including the routed ones of release 1.1. Its routed row is the flow's final

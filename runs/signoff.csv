@@ -1,21 +1,21 @@
 name,figure,value
 conn_sched,bench_accept_to_dispatch,4
-conn_sched,bench_cycles,97506
+conn_sched,bench_cycles,97654
 conn_sched,bench_disp_interval,1
 conn_sched,bench_enq_interval,1.996
 conn_sched,bench_pick_interval,3.867
 conn_sched,bench_traffic_end_ns,117067
 conn_sched,bench_traffic_start_ns,83426.7
-conn_sched,cell_area_um2,9881.06
+conn_sched,cell_area_um2,9935.98
 conn_sched,core_area_um2,52001.7
 conn_sched,die_area_um2,54182.4
-conn_sched,excepted_endpoints,4860
+conn_sched,excepted_endpoints,4912
 conn_sched,exceptions,30
-conn_sched,hold_slack_ns,0.003016
+conn_sched,hold_slack_ns,0.001827
 conn_sched,max_delays_ns,1.2
 conn_sched,period_ns,1.212
-conn_sched,power_mw,108.683
-conn_sched,setup_slack_ns,0.002973
-conn_sched,synth_cells,66757
-conn_sched,timed_endpoints,42358
-conn_sched,wire_length_um,521981
+conn_sched,power_mw,108.698
+conn_sched,setup_slack_ns,0.003514
+conn_sched,synth_cells,67787
+conn_sched,timed_endpoints,42770
+conn_sched,wire_length_um,531214
