@@ -137,7 +137,7 @@ specification* and the visible behaviour in *Connection scheduler interface*.
     target-state port's clients that the                order: backoff entries and register
     retry engine does not follow.                       accesses come ahead of the connection
                                                         managers.
-29  The tree builder hangs a few registers    serious   After the tree, registers over 20 um    run P10
+29  The tree builder hangs a few registers    serious   After the tree, registers over 20 um    run P10; open in P11
     up to 100 um from their clock driver,               from their driver's group centre get a
     below clock gates and on branch nets.               leaf buffer of their own group
     Six clock pins reached 79.3 ps of slew              (clocking section).
