@@ -29,30 +29,15 @@ proc register_groups {sinks limit} {
   concat [register_groups [lrange $sinks 0 [expr {$cut - 1}]] $limit] [register_groups [lrange $sinks $cut end] $limit]
 }
 
-# Give far registers a clock buffer of their own
-# The tree builder clusters loosely below clock gates and hangs a few registers straight on branch
-# nets, so some registers sat 40 to 100 um from their driver, with clock pin slews up to 79 ps at TT
-# on the routed wires of P9. A leaf that spreads too far keeps its largest group, and each other
-# group gets a sibling of the leaf, fed from the leaf's input. On a branch net, every group of
-# registers over 20 um from the driver gets a new leaf buffer of the tree's size on that net.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {20 * $dbu}]
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set added 0
-set nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend nets $net
-  }
-}
-foreach net $nets {
+# Find the registers on a clock buffer's net
+# Returns nothing for a net without a buffer driver or registers, else the driver's pin centre,
+# whether the net also feeds tree buffers (a branch), and each register clock pin with its centre.
+proc clock_registers {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    continue
+    return {}
   }
   set box [$driver getBBox]
-  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set registers {}
   set branch 0
   foreach iterm [$net getITerms] {
@@ -61,40 +46,32 @@ foreach net $nets {
     }
     set inst [$iterm getInst]
     if {[string match SDF* [[$inst getMaster] getName]]} {
-      set box [$iterm getBBox]
-      lappend registers [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set pin [$iterm getBBox]
+      lappend registers [list $iterm [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
     } elseif {[llength [lmap term [$inst getITerms] {if {[$term getIoType] eq "OUTPUT" && [$term getNet] ne "NULL"} {set term} else continue}]]} {
       set branch 1
     }
   }
   if {[llength $registers] == 0} {
-    continue
+    return {}
   }
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $branch $registers
+}
 
-  # Pick the registers that move
+# Give each group of registers a buffer at its middle
+# On a branch net the new leaf hangs on the net itself. On a leaf it is a sibling of the leaf,
+# fed from the leaf's input. The flow sources this script inside a procedure, so the counter and
+# masters come from the caller's frame.
+proc add_group_buffers {net branch groups} {
+  upvar 1 block block leaf_master leaf_master added added
+  set driver [[$net getFirstOutput] getInst]
   if {$branch} {
-    set far [lmap sink $registers {
-      if {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y) <= $reach} continue
-      set sink
-    }]
-    if {[llength $far] == 0} {
-      continue
-    }
-    set groups [register_groups $far $reach]
     set master $leaf_master
     set feed $net
   } else {
-    set groups [register_groups $registers $reach]
-    if {[llength $groups] < 2} {
-      continue
-    }
-    set groups [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 0]] - [llength [lindex $b 0]]}}}} $groups]
-    set groups [lrange $groups 1 end]
-    set master [[$driver getInst] getMaster]
-    set feed [[[$driver getInst] findITerm A] getNet]
+    set master [$driver getMaster]
+    set feed [[$driver findITerm A] getNet]
   }
-
-  # Place a buffer at the middle of each group
   foreach group $groups {
     lassign $group members x y
     set name "clkbuf_far_[incr added]"
@@ -109,9 +86,56 @@ foreach net $nets {
       [lindex $sink 0] disconnect
       [lindex $sink 0] connect $group_net
     }
-    puts [format "post_cts: %s takes %d registers of %s %s" $name [llength $members] [$net getName] \
+    puts [format "post_cts: %s takes %d register(s) of %s %s" $name [llength $members] [$net getName] \
       [expr {$branch ? "off the branch" : "off the leaf"}]]
   }
+}
+
+# Pick the registers over the reach from their driver
+proc far_registers {driver_x driver_y registers reach} {
+  lmap sink $registers {
+    if {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y) <= $reach} continue
+    set sink
+  }
+}
+
+# Give far registers a clock buffer of their own
+# The tree builder clusters loosely below clock gates and hangs a few registers straight on branch
+# nets, so some registers sat 40 to 100 um from their driver, with clock pin slews up to 79 ps at TT
+# on the routed wires of P9. A leaf that spreads too far keeps its largest group, and each other
+# group gets a sibling of the leaf. On a branch net, every group of registers over 20 um from the
+# driver gets a new leaf buffer of the tree's size.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {20 * $dbu}]
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set added 0
+set nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend nets $net
+  }
+}
+foreach net $nets {
+  set loads [clock_registers $net]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  lassign $loads driver_x driver_y branch registers
+  if {$branch} {
+    set far [far_registers $driver_x $driver_y $registers $reach]
+    if {[llength $far] == 0} {
+      continue
+    }
+    set groups [register_groups $far $reach]
+  } else {
+    set groups [register_groups $registers $reach]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    set groups [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 0]] - [llength [lindex $b 0]]}}}} $groups]
+    set groups [lrange $groups 1 end]
+  }
+  add_group_buffers $net $branch $groups
 }
 puts "post_cts: $added buffers added for far registers"
 
@@ -255,6 +279,58 @@ repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Split registers that legalization left far from their driver
+# Legalization moves cells up to 21 um here. On a leaf of P11 it moved the buffer 9 um off the
+# middle of its loads, which left two registers 32 um from it, with clock pin slews of 63.5 ps at
+# TT. Registers over 20 um from their driver get a buffer as in the far-register step, and the
+# check repeats after each legalization.
+for {set round 1} {$round <= 3} {incr round} {
+  set before $added
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [clock_registers $net]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign $loads driver_x driver_y branch registers
+    set far [far_registers $driver_x $driver_y $registers $reach]
+    if {[llength $far]} {
+      add_group_buffers $net $branch [register_groups $far $reach]
+    }
+  }
+  puts "post_cts: round $round of the reach check added [expr {$added - $before}] buffers"
+  if {$added == $before} {
+    break
+  }
+  detailed_placement
+  check_placement -verbose
+  global_connect
+}
+
+# Report the farthest register from its driver
+set farthest 0
+set farthest_pin ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads [clock_registers $net]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  lassign $loads driver_x driver_y branch registers
+  foreach sink $registers {
+    set distance [expr {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_pin "[[[lindex $sink 0] getInst] getName] on [$net getName]"
+    }
+  }
+}
+puts [format "post_cts: farthest register %.1f um from its driver (%s)" [expr {double($farthest) / $dbu}] $farthest_pin]
 
 # Report the repaired design
 estimate_parasitics -placement
