@@ -137,11 +137,12 @@ specification* and the visible behaviour in *Connection scheduler interface*.
     target-state port's clients that the                order: backoff entries and register
     retry engine does not follow.                       accesses come ahead of the connection
                                                         managers.
-29  The tree builder hangs a few registers    serious   After the tree, registers over 20 um    run P10; open in P11
-    up to 100 um from their clock driver,               from their driver's group centre get a
-    below clock gates and on branch nets.               leaf buffer of their own group
-    Six clock pins reached 79.3 ps of slew              (clocking section).
-    at TT against 60 ps in run P9.
+29  The tree builder hangs a few registers    serious   After the tree, registers over 20 um    runs P10 and P12
+    up to 100 um from their clock driver,               from their group's centre get a leaf
+    below clock gates and on branch nets.               buffer of their own group, and after
+    Six clock pins reached 79.3 ps of slew              each legalization so do registers over
+    at TT against 60 ps in run P9.                      20 um from their driver (clocking
+                                                        section).
 ==  ========================================  ========  ======================================  ========================
 
 The review also recomputed and found sound the macro area of 20,273 um2 and the

@@ -9,14 +9,13 @@ The ports and the behaviour at them are in *Connection scheduler interface*, and
 sizes and budgets are derived in *Connection scheduler specification*.
 
 Every figure below names the run that produced it. The current figures come from run
-P11, the build of release 1.2, and its sign-off, which passed every check but the clock
-pin slew at TT on two registers (SIGNOFF FAIL, listed as open). Both are recorded in *P11:
-release 1.2 built through the whole flow*. The tables marked
+P12, the signed-off build of release 1.2, and its sign-off. Both are recorded in *P12:
+release 1.2 with the clock reach check*. The tables marked
 as generated are written by ``scripts/integration_tables.py`` from the build folder of a
 run. To move these notes to a new run, build it (``make signoff``), then regenerate the
 tables and replace the run name and the figures quoted in the text::
 
-    openroad -python -exit scripts/integration_tables.py --run P11
+    openroad -python -exit scripts/integration_tables.py --run P12
 
 The script reads ``6_final.odb`` and the final report of the ECO variant, the scan
 stitching log of placement and the timing models in ``build/views/``. It fails if any of
@@ -27,7 +26,7 @@ Outline and pins
 
 The block is a rectangle of 254.988 x 212.490 um (54,182 um2) with its origin at the
 lower left corner. The core, with the rows, spans 2.592 to 252.396 um in x and 2.160 to
-210.330 um in y (run P11, fixed in the flow configuration). The pins are placed for the
+210.330 um in y (run P12, fixed in the flow configuration). The pins are placed for the
 block in R0: the descriptor and dispatch buses on the west edge, the link buses on the
 east edge, the register port on the south edge and the clocks, resets and scan ports on
 the north edge. Any other orientation moves them to other edges.
@@ -40,7 +39,7 @@ position along the edge in um, layer, port). Positions are y for the west and ea
 edges and x for the north and south edges.
 
 The table gives each bus and single port by edge, with the span that its pins occupy
-and the least distance between two neighbouring bits (generated, run P11).
+and the least distance between two neighbouring bits (generated, run P12).
 
 .. include:: tables/pins.rst
 
@@ -59,17 +58,17 @@ clock         period              drives
 
 The block's clock trees are built and balanced inside it. The table gives the latency
 from the clock port to the clock pins of the registers and of the SRAM macros, and the
-spread between the earliest and the latest pin, at SS and FF (generated, run P11, from
+spread between the earliest and the latest pin, at SS and FF (generated, run P12, from
 the final report of the ECO stage with the extracted parasitics).
 
 .. include:: tables/clocks.rst
 
 The port budgets of *Connection scheduler interface*, section Ports, count from the mean
 arrival at the block's registers. Clock the chip's registers that talk to a port at
-about that arrival, or take the difference out of the budget. The P11 sign-off measured
-41.1 ps of port skew on ``core_clk`` at SS (registers on port paths against their mean),
-within the limit of 5% of the period. Its worst clock pin slew at TT is 63.5 ps at two
-``reg_clk`` registers of the read data, against the limit of 60 ps, an open item.
+about that arrival, or take the difference out of the budget. The P12 sign-off measured
+41.6 ps of port skew on ``core_clk`` at SS (registers on port paths against their mean),
+within the limit of 5% of the period. Its worst clock pin slew at TT is 26.5 ps, against
+the limit of 60 ps.
 
 Resets
 ======
@@ -113,7 +112,7 @@ continues down through M7 (0.544 um every 10.8 um), M6 and M5 straps to the M1 a
 rails of the rows. The SRAM macros' M4 supply pins are crossed by M5 straps every 2.7 um.
 The grid is written by ``flow/pdn.tcl``.
 
-The block is meant to be fed by bumps directly above it. The IR analysis of the P11
+The block is meant to be fed by bumps directly above it. The IR analysis of the P12
 sign-off assumes bumps of 16 um on a 50 um pitch for each rail, with the ``VSS`` bumps
 offset by half a pitch in both directions, 20 bumps for each rail. Each bump is fed at
 the M9 straps of its rail under the pad, 168 feed points for ``VDD`` and 180 for
@@ -121,11 +120,11 @@ the M9 straps of its rail under the pad, 168 feed points for ``VDD`` and 180 for
 ``signoff/conn_sched.power.toml``.
 
 =======================  =====================================================
-figure (P11 sign-off)    value
+figure (P12 sign-off)    value
 =======================  =====================================================
 power at TT, workload    108.7 mW, 91.6 mW of it in the SRAM macros
-static drop, ``VDD``     1.10% (7.72 mV), limit 2%
-static drop, ``VSS``     1.01% (7.04 mV), limit 2%
+static drop, ``VDD``     1.11% (7.75 mV), limit 2%
+static drop, ``VSS``     0.98% (6.83 mV), limit 2%
 SRAM power assumed       2.0 mW for each 256x64, 1.2 mW for each 256x32,
                          1.5 mW for the 128x64 register file, 4.0 mW for each
                          2048x39
@@ -153,8 +152,8 @@ In ``shift`` mode all three clock inputs run at 100 MHz from the tester and ``sc
 is high. In ``func`` mode ``scan_en`` must be low. The scan ports are on the north edge.
 Each chain stays within one clock domain and holds at most 600 flops, so no lockup latch
 is needed. The scan flops have only an inverted output, so a chain of even length
-returns its input inverted. The table gives the chains of run P11 (generated, from the
-scan stitching log of placement). The scan shift simulation of the P11 database shifted
+returns its input inverted. The table gives the chains of run P12 (generated, from the
+scan stitching log of placement). The scan shift simulation of the P12 database shifted
 through every chain with these lengths and polarities.
 
 .. include:: tables/scan.rst
@@ -195,7 +194,7 @@ and typical timing. Each timing model is named after its corner and its conditio
 which come from the kit's Liberty headers, and its Liberty header carries them in
 ``nom_process``, ``nom_voltage``, ``nom_temperature`` and ``operating_conditions``.
 The table gives the models with the clock tree path that each holds, from the clock
-port to the earliest and the latest register (generated, from the views of run P11).
+port to the earliest and the latest register (generated, from the views of run P12).
 These paths carry the block's early and late derates and no port driver, so they span
 a little more than the latencies under Clocks.
 
@@ -235,7 +234,7 @@ Cell list
 The block uses the restricted cell list of the product's yield qualification. The list
 removes every logic cell below x1 drive, every SLVT flop, latch and clock gate, and the
 adder and majority cells. Tap, filler and decap cells stay. SLVT cells may make up at
-most 28% of the standard cell instances. Run P11 used 258 SLVT cells of 75,568 (0.3%)
+most 28% of the standard cell instances. Run P12 used 249 SLVT cells of 75,693 (0.3%)
 and no banned cell.
 
 To use the list for another block, run ``scripts/cell_list.py`` (``make cells`` does
@@ -283,8 +282,8 @@ CANCEL it owes, so that a later connection could carry frames of another target.
 1.1 should not be used where targets fail or links go down under load.
 
 The block of release 1.2 is built from its RTL through the whole flow, with the outline,
-pin plan, power grid and flow settings of release 1.1 (run P11). Its placement and
-routing are new, so every view of release 1.1 is replaced.
+pin plan, power grid and flow settings of release 1.1 (runs P11 and P12). Its placement
+and routing are new, so every view of release 1.1 is replaced.
 
 Known weaknesses
 ================
@@ -293,17 +292,15 @@ These are outside the sign-off checks, and are listed so that you can allow for 
 
 - The macros have typical timing views only, so paths through them are estimates at SS
   and FF, and their power is what their Liberty states.
-- Hold is +1.8 ps at FF and setup +3.5 ps at SS at the worst endpoints in the P11
+- Hold is +7.1 ps at FF and setup +2.9 ps at SS at the worst endpoints in the P12
   sign-off, the smallest margins of the block.
-- Two ``reg_clk`` clock pins of the read data reach 63.5 ps of slew at TT, over the
-  limit of 60 ps, so release 1.2 is not signed off. Their paths are timed with that slew.
 - The event FIFO of each phy cannot be filled with legal link traffic. The ``link_reset``
   run fills one with ``link_clk`` at 1.0 ns, outside the stated clocks. An event that meets
   a full FIFO is dropped without a record of the drop. The response time then ends the
   phy's wait for the dropped answer and sets its RSP_TIMEOUT bit.
 - Port fairness on shared targets is measured for pairs of ports released up to three
   cycles apart (run ``arbiter``), not for all four ports sharing one row set.
-- Two mutants survive (28 of 30 caught in the P11 sign-off): bit 5 of the retry
+- Two mutants survive (28 of 30 caught in the P12 sign-off): bit 5 of the retry
   sweep's wait counter, and an inverted write clock of the eligibility RAM, which no legal
   input tells apart.
 - The block has 67,787 synthesized cells against the plan's 51,520.

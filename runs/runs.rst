@@ -49,15 +49,20 @@ P11     ``bbf4f87``                 clock tree   +0.76       0           -31.7  
 P11     ``bbf4f87``                 global rte   -6.93       -6.93       +14.70    0          n/a     not read    not read
 P11     ``bbf4f87``                 routed       -10.10      -38.47      -5.08     0          0       75,568      not read
 P11     ``bbf4f87``                 ECO          +3.5        0           +1.8      0          0       75,568      9,936
+P12     ``0a1f413`` on P11          clock tree   +0.76       0           -31.1     not run    n/a     not read    not read
+P12     ``0a1f413`` on P11          global rte   +0.97       0           +13.55    0          n/a     not read    not read
+P12     ``0a1f413`` on P11          routed       -3.55       -12.52      +7.10     0          0       75,693      not read
+P12     ``0a1f413`` on P11          ECO          +2.9        0           +7.1      0          0       75,693      9,946
 ======  ==========================  ===========  ==========  ==========  ========  =========  ======  ==========  ======
 
 The cell count of P4 at global route includes the tap cells. The clock tree row of P8 is read
 after the stage's repair and before its detailed placement, with placement parasitics; global
 routing repairs from there. P8's routed and ECO rows come from the sign-off run (setup at SS,
 hold at FF) and the flow's final report, which agree.
-The routed rows of P10 and P11 are the ECO stage's reading of the extracted wires before its
-swaps, and their ECO rows come from the sign-off run. P11's clock tree hold is the one scan hop that
-the stage's repair left (RSZ-0064); global routing repaired it.
+The routed rows of P10, P11 and P12 are the ECO stage's reading of the extracted wires before its
+swaps, and their ECO rows come from the sign-off run. P11's and P12's clock tree hold is the one scan hop
+that the stage's repair left (RSZ-0064); global routing repaired it. P12 kept P11's synthesis,
+floorplan and placement, whose inputs it shares, and built every stage from the clock tree on.
 
 Records
 =======
@@ -79,6 +84,7 @@ Records
   open, and a second route whose detailed route did not converge and was stopped
 * P11: release 1.2 built through the whole flow, every sign-off check met but the clock pin
   slew at TT on two registers
+* P12: release 1.2 built again from the clock tree stage with the reach check, signed off
 
 R12's placement rows read placement estimates after the repairs of the patch, for every net
 of the block including the routed ones of release 1.1. Its routed row is the flow's final

@@ -5,35 +5,36 @@ frame descriptors for up to 2,048 targets, picks targets round robin for four wi
 on the phys of each port, streams each target's frames to the dispatch bus and closes the connection again.
 It is built flat in ASAP7 with a restricted cell list, at 825 MHz, with 20 SRAM macros.
 
-![routed block, run P11: metal layers M2 to M7, macro columns with their M4 pins and power straps](runs/layout_p11.png)
+![routed block, run P12: metal layers M2 to M7, macro columns with their M4 pins and power straps](runs/layout_p12.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column; the runs are recorded in `runs/`. The routed
-figures are from P11, the build of release 1.2: a fresh clone with an empty build folder on the
-pinned 12 threads, with the flow inputs of `bbf4f87` (RTL, constraints, flow scripts and file
-list), then `make signoff SIGNOFF_ARGS=--record` at `cf8633b` (`runs/p11_release.rst`; excerpts in
-`runs/p11_excerpts/`). Setup is at SS with 5% OCV and 30 ps uncertainty, hold at FF. Total
-negative slack is 0 in every mode and corner.
+figures are from P12, the signed-off build of release 1.2 (`runs/p12_release.rst`; excerpts in
+`runs/p12_excerpts/`). P12 kept the synthesis, floorplan and placement of P11, which a fresh clone
+with an empty build folder made from the same inputs, and built every stage from the clock tree
+on at `0a1f413` on the pinned 12 threads. `make signoff` and
+`signoff run --release` then ran at `3c4c875`. Setup is at SS with 5% OCV and 30 ps uncertainty,
+hold at FF. Total negative slack is 0 in every mode and corner.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 825 MHz (1,212 ps) at SS | setup func +3.5 ps SS, +256.1 TT, +357.7 FF; shift +247.6 SS, +543.1 TT, +711.6 FF | P11 sign-off |
-| hold | met at every corner | func and shift +12.5 ps SS, +13.1 TT, +1.8 FF | P11 sign-off |
-| clock slew, port skew | 60 ps at TT, 5% or 30 ps | **63.5 ps, 2 of 9,877 clock pins over (open)**; port skew 41.1 ps (core_clk, SS) | P11 sign-off |
-| gate-level simulation | every run on both netlists | 24 of 24 items | P11 sign-off |
-| size | about 50,000 instances after scan, as corrected in the specification's unit table: 66,757 | 67,787 synthesized, 75,568 after the tree and repair (61,293 without buffers and ties) | P11 |
-| memories | 20 SRAM macros | 20 | P11 |
-| outline | frozen at RTL freeze: die 254.988 x 212.490 um | die 254.988 x 212.490 um (54,182 um2), core 249.804 x 208.170 um; the three outline goals pass | P11 sign-off |
-| routing | clean | 0 router violations, 0 antenna violations, DRC 0 on 115 windows (108,949 markers in 16 rules that stock blocks break, not judged), LVS clean | P11 sign-off |
-| banned cells | 0 on the routed netlist | 0 | P11, `check_cells.py` in `make signoff` |
-| SLVT share | at most 28% | 0.3% (258 of 75,568) | P11, `check_cells.py` in `make signoff` |
-| IR drop | 2% per rail | 1.10% VDD (7.72 mV), 1.01% VSS (7.04 mV) | P11 sign-off |
-| power | reported | 108.7 mW at TT, 91.6 mW of it in macros, on the workload at the signed-off clocks | P11 sign-off |
-| scan | 32 chains of at most 600 flops | 3 of 325, 25 of 326 (core), 331 and 332 (link), 44 and 45 (register port) | P11 |
-| enqueue, dispatch, pick, accept to dispatch | 2, 1, 4 cycles, 6 cycles | 1.996, 1.000, 3.867, 4 | P11 sign-off, bench |
-| coverage | 90% of lines and branches | 99.5% and 99.3% | P11 sign-off |
-| mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 | P11 sign-off |
+| clock | 825 MHz (1,212 ps) at SS | setup func +2.9 ps SS, +260.4 TT, +348.5 FF; shift +247.9 SS, +546.0 TT, +714.8 FF | P12 sign-off |
+| hold | met at every corner | func and shift +14.0 ps SS, +13.9 TT, +7.1 FF | P12 sign-off |
+| clock slew, port skew | 60 ps at TT, 5% or 30 ps | 26.5 ps, 0 of 9,877 clock pins over; port skew 41.6 ps (core_clk, SS) | P12 sign-off |
+| gate-level simulation | every run on both netlists | 24 of 24 items | P12 sign-off |
+| size | about 50,000 instances after scan, as corrected in the specification's unit table: 66,757 | 67,787 synthesized, 75,693 after the tree and repair (61,293 without buffers and ties) | P12 |
+| memories | 20 SRAM macros | 20 | P12 |
+| outline | frozen at RTL freeze: die 254.988 x 212.490 um | die 254.988 x 212.490 um (54,182 um2), core 249.804 x 208.170 um; the three outline goals pass | P12 sign-off |
+| routing | clean | 0 router violations, 0 antenna violations, DRC 0 on 115 windows (109,124 markers in 16 rules that stock blocks break, not judged), LVS clean | P12 sign-off |
+| banned cells | 0 on the routed netlist | 0 | P12, `check_cells.py` in `make signoff` |
+| SLVT share | at most 28% | 0.3% (249 of 75,693) | P12, `check_cells.py` in `make signoff` |
+| IR drop | 2% per rail | 1.11% VDD (7.75 mV), 0.98% VSS (6.83 mV) | P12 sign-off |
+| power | reported | 108.7 mW at TT, 91.6 mW of it in macros, on the workload at the signed-off clocks | P12 sign-off |
+| scan | 32 chains of at most 600 flops | 3 of 325, 25 of 326 (core), 331 and 332 (link), 44 and 45 (register port) | P12 |
+| enqueue, dispatch, pick, accept to dispatch | 2, 1, 4 cycles, 6 cycles | 1.996, 1.000, 3.867, 4 | P12 sign-off, bench |
+| coverage | 90% of lines and branches | 99.5% and 99.3% | P12 sign-off |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 | P12 sign-off |
 
 ## Status
 
@@ -41,7 +42,7 @@ negative slack is 0 in every mode and corner.
 |---|---|---|---|
 | 1.0 | `62a1a53` | P9 | not signed off: `SIGNOFF OPEN` on the clock pin slew at TT |
 | 1.1 | `f2bf34a` | P10 | signed off; superseded by 1.2, whose revision note lists three faults of 1.1 |
-| 1.2 | `cf8633b` (flow inputs of `bbf4f87`) | P11 | **not signed off**: `SIGNOFF FAIL` on the clock pin slew at TT alone (2 pins at 63.5 ps against 60 ps), now in `signoff/pending` |
+| 1.2 | `3c4c875` (flow inputs of `0a1f413`) | P12 | signed off: `SIGNOFF PASS` in `make signoff` and in `signoff run --release` |
 
 Release 1.2 bounds every wait of a phy for a link answer (OPEN, CLOSE and CANCEL sent) by a
 response time set in the new register RSP_TIME and records each timeout in the new register
@@ -59,18 +60,16 @@ the routed database of release 1.1 (run R12, `runs/r12_eco.rst`). It did not rou
 and its stages, patches and sign-off configuration are kept in `eco/r12/`, outside the build and
 CI. They run at commit `a72bf70`, where the Makefile still includes them.
 
-Release 1.2 is built as run P11 and is **not signed off**. `make signoff SIGNOFF_ARGS=--record`
-ended in `SIGNOFF FAIL conn_sched (not signed off): 26 passed; failed: clocks; not applicable: lock,
-frozen, antenna, rebuilt, levels, faults, record`, with `--record` renewing `runs/signoff.csv`. The
-clone had no lock folder beside it, so the lock was not compared in that run. Every check but
-`clocks` passed, among them slack in both modes at SS, TT and FF, bench 17 of 17, gatesim 24 of
-24, equivalence, LVS, DRC, IR drop and the three outline goals. In `clocks` the port skew passed
-and the slew failed at TT: two `reg_clk` registers of the read data (`u_csr/csr_rdata[2]` and
-`[13]`) sit 24 um from the leaf buffer of their gated clock, on 83 um of M3 and M4 wire, and
-reach 63.5 ps. Their leaf's four registers lie within 20 um of the group's centre, so the
-far-register step of the clock tree stage did not split it. The two rows of `signoff/pending`
-hold the item and were written after the run, so no run has yet read them.
-`signoff run --release` was not run, because an open item fails under the release bars.
+The first build of release 1.2 (run P11, `runs/p11_release.rst`) met every check but the clock
+pin slew at TT, where two registers that legalization had left 32 um from their leaf buffer
+read 63.5 ps. The clock tree stage now gives every register over 20 um from its driver a buffer
+of its own after each legalization. P12 built release 1.2 again from the clock tree stage with
+that check, and its worst clock pin read 26.5 ps. Its first
+`make signoff SIGNOFF_ARGS=--record` failed only because the two rows of `signoff/pending` had
+nothing failing under them. With the rows removed (`3c4c875`), `make signoff` on the same build
+ended in `SIGNOFF PASS conn_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`, with the lock and the record compared, and `signoff run signoff/conn_sched.toml
+--release` ended in the same verdict. Release 1.2 is signed off.
 
 Release 1.1 is built from commit `f2bf34a` as run P10 and was signed off there
 (`runs/p10_release.rst`); to build it, check out that commit and run `make signoff`. The
@@ -118,19 +117,20 @@ Closed:
 - interface and specification sentences on the register acknowledge around a core reset, register
   changes during a connection, the start of the response time, close and hold, the wait-time
   limit, the owed CANCEL, PHY_STATUS in a link reset and the events of states 4 to 9
-- the build of release 1.2 through the whole flow (P11): 0 overflow at global routing, 0 router
-  and antenna violations, setup and hold met in both modes at every corner, and every sign-off check
-  but the clock pin slew at TT passed
+- the build of release 1.2 through the whole flow (P11, then P12 from the clock tree stage): 0
+  overflow at global routing, 0 router and antenna violations, setup and hold met in both modes at
+  every corner, and the clock pin slew at TT at 26.5 ps in P12
+- the clock tree stage's reach check after each legalization, which split 8 leaves in P12
+- the bench compiles in about 3 minutes at the sign-off command's -O1 instead of 64: each long task
+  of the bench runs its body as a one-branch fork, so Verilator makes it a coroutine of its own,
+  and every run's log is unchanged
 - the `[frozen]` configuration of the ECO on release 1.1 left the build with the ECO itself, since
   release 1.2 is a new build
 
 Open:
-- release 1.2 is not signed off: the clock pin slew at TT, 63.5 ps at `u_csr/csr_rdata[2]` and
-  `[13]` against 60 ps (`signoff/pending`). The next step is a clock tree stage that also splits a
-  leaf whose registers lie far from its buffer, then a build from the clock tree stage, sign-off
-  and `signoff run --release`. The stage's rule (20 um from the group's centre) added 24 buffers in P11
-- the lock check of the P11 sign-off read N/A, since the clone had no lock folder beside it;
-  `signoff lock` in the project's checkout at `cf8633b`'s limits file printed `LOCK PASS`
+- P12 reused P11's synthesis, floorplan and placement, whose inputs it shares, so no single run
+  has yet built release 1.2 with the reach check from an empty build folder. Such a build of
+  `3c4c875` was started after P12 and had not ended when this was written
 
 Weaknesses outside the sign-off checks, listed so that the block's users know them:
 - mutant survivors 7 and 18. Mutant 7 (`retry.sv` line 309, bit 5 of the sweep wait counter stuck
@@ -201,10 +201,10 @@ Debian package `rumur`.
 | `make ci` | the test command: lint, documents, reset simulation, bad-input cases, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and placement, banned-cell and floorplan checks, `signoff run --early` on the placed database |
 | `make function` | the testbench runs through `signoff` |
 | `make -f flow/flow.mk place` | restricted cell list, synthesis, floorplan, scan, placement into `build/flow/` |
-| `make signoff` | the whole flow to the ECO stage on the pinned 12 threads, GDS and views, scan shift, cell-list check of the routed netlist, four-state reset simulation and `signoff run` in both modes at SS, TT and FF, outside CI (P11: 2 h 0 min to the views at a peak of 35.8 GB, 2 h 48 min more for the scan shift, cell check and sign-off) |
+| `make signoff` | the whole flow to the ECO stage on the pinned 12 threads, GDS and views, scan shift, cell-list check of the routed netlist, four-state reset simulation and `signoff run` in both modes at SS, TT and FF, outside CI (P11: 2 h 0 min to the views at a peak of 35.8 GB; P12: 37 min more for the views, scan shift, cell check and sign-off at a peak of 10.6 GB) |
 | `make views` | hand-off views (GDS, LEF, both netlists, SS, TT and FF timing models, SPEF, SDC of each mode) from the final database into `build/views/`, each read back in OpenROAD or KLayout |
 | `make cases` | the own checks on their bad inputs in `tests/cases/`, each expected to fail |
-| `make picture PICTURE=runs/layout_p11.png` | layout picture of the routed block |
+| `make picture PICTURE=runs/layout_p12.png` | layout picture of the routed block |
 | `scripts/excerpts.py` | worst paths, congestion and IR excerpts of a sign-off run for `runs/` |
 | `make model` | the two Murphi models, outside CI |
 | `scripts/scan_shift.sh DB` | scan shift through every chain of a database |
