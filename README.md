@@ -130,7 +130,11 @@ Closed:
 Open:
 - P12 reused P11's synthesis, floorplan and placement, whose inputs it shares, so no single run
   has yet built release 1.2 with the reach check from an empty build folder. Such a build of
-  `3c4c875` was started after P12 and had not ended when this was written
+  `3c4c875` was started after P12. Its databases up to the clock tree stage equal P12's byte for
+  byte (`1_synth`, `2_floorplan`, `3_place`, `4_cts`), and it had not ended when this was written
+- CI (`.ci/run`) took 40 min 40 s on a clean clone of `912a95d` with an empty HOME, against its
+  aim of 20 min: about 6 min for the function checks, 5 for synthesis, 19 for placement (13 of
+  them in global placement) and 2 for the early sign-off, beside a full build at low priority
 
 Weaknesses outside the sign-off checks, listed so that the block's users know them:
 - mutant survivors 7 and 18. Mutant 7 (`retry.sv` line 309, bit 5 of the sweep wait counter stuck
