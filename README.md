@@ -128,10 +128,12 @@ Closed:
   release 1.2 is a new build
 
 Open:
-- P12 reused P11's synthesis, floorplan and placement, whose inputs it shares, so no single run
-  has yet built release 1.2 with the reach check from an empty build folder. Such a build of
-  `3c4c875` was started after P12. Its databases up to the clock tree stage equal P12's byte for
-  byte (`1_synth`, `2_floorplan`, `3_place`, `4_cts`), and it had not ended when this was written
+- P12 reused P11's synthesis, floorplan and placement, whose inputs it shares. A build of
+  `3c4c875` from an empty build folder, started after P12, gave databases equal to P12's byte for
+  byte at every stage read (`1_synth`, `2_floorplan`, `3_place`, `4_cts`, `5_2_route` and the ECO
+  stage's `6_final.odb`, which sign-off reads). Its global-route database is 36 bytes longer
+  than P12's, which was not analysed, and its GDS was not compared beyond its checksum, which
+  differs. Its own sign-off had not ended when this was written
 - CI (`.ci/run`) took 40 min 40 s on a clean clone of `912a95d` with an empty HOME, against its
   aim of 20 min: about 6 min for the function checks, 5 for synthesis, 19 for placement (13 of
   them in global placement) and 2 for the early sign-off, beside a full build at low priority
