@@ -123,6 +123,8 @@ empty build folder with the same inputs. A later build of ``3c4c875`` in a fresh
 empty build folder gave the same databases byte for byte at synthesis, floorplan, placement,
 the clock tree, detailed routing and the ECO stage's ``6_final.odb``. Its global-route database
 is 36 bytes longer, which was not analysed, and its GDS was compared only by checksum, which
-differs. The DRC deck ran on 115 of the 572 windows, and
+differs. That build's ``make signoff`` ended in ``SIGNOFF PASS conn_sched: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`` after 3 h 48 min, run at low priority
+beside other jobs. The DRC deck ran on 115 of the 572 windows, and
 109,124 markers in 16 rules that stock blocks also break were not judged. The scan shift
 simulation passed through all 32 chains, which hold all 9,877 scan flops.

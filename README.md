@@ -121,6 +121,11 @@ Closed:
   overflow at global routing, 0 router and antenna violations, setup and hold met in both modes at
   every corner, and the clock pin slew at TT at 26.5 ps in P12
 - the clock tree stage's reach check after each legalization, which split 8 leaves in P12
+- release 1.2 from an empty build folder: `make signoff` in a fresh clone of `3c4c875` ended in
+  `SIGNOFF PASS conn_sched: 29 passed` in 3 h 48 min, at low priority beside other runs. Its
+  databases equal P12's byte for byte at synthesis, floorplan, placement, the clock tree,
+  detailed routing and the ECO stage's `6_final.odb`. Its global-route database is 36 bytes
+  longer than P12's, which was not analysed, and its GDS checksum differs from P12's
 - the bench compiles in about 3 minutes at the sign-off command's -O1 instead of 64: each long task
   of the bench runs its body as a one-branch fork, so Verilator makes it a coroutine of its own,
   and every run's log is unchanged
@@ -128,12 +133,6 @@ Closed:
   release 1.2 is a new build
 
 Open:
-- P12 reused P11's synthesis, floorplan and placement, whose inputs it shares. A build of
-  `3c4c875` from an empty build folder, started after P12, gave databases equal to P12's byte for
-  byte at every stage read (`1_synth`, `2_floorplan`, `3_place`, `4_cts`, `5_2_route` and the ECO
-  stage's `6_final.odb`, which sign-off reads). Its global-route database is 36 bytes longer
-  than P12's, which was not analysed, and its GDS was not compared beyond its checksum, which
-  differs. Its own sign-off had not ended when this was written
 - CI (`.ci/run`) took 40 min 40 s on a clean clone of `912a95d` with an empty HOME, against its
   aim of 20 min: about 6 min for the function checks, 5 for synthesis, 19 for placement (13 of
   them in global placement) and 2 for the early sign-off, beside a full build at low priority
